@@ -100,7 +100,7 @@ The streams follow AXI4-Stream. ``s_axis_tready`` and ``m_axis_tvalid`` come str
 Clocks and resets
 -----------------
 
-``axil_clk`` is synchronous to ``clk``, so register values pass between the two domains without synchronizers. Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. The ``clk`` domain reset reaches every slice through a pipeline of equal depth, so all slices leave reset on the same edge, and the top's stream logic leaves reset only after the slices have.
+``axil_clk`` is synchronous to ``clk``, so register values pass between the two domains without synchronizers. Every signal that passes between the domains comes from a flip-flop of its own domain, so that each crossing is a timed path. Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. Every other flip-flop takes the synchronized reset as a synchronous reset, and the other domain learns of a reset only through such a flip-flop. A reset must be held low for at least two cycles of its own clock. The ``clk`` domain reset reaches every slice through a pipeline of equal depth, so all slices leave reset on the same edge, and the top's stream logic leaves reset only after the slices have.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -211,22 +211,32 @@ The host starts and stops operations by writing ``CTRL``. The ``clk`` domain tak
      - any
      - refused
    * - ENABLE = 1, MODE = 1 (loop)
-     - idle, declared latency above 24, or below 4 plus the largest lane delay
+     - idle, declared latency in ``LOOP_CFG`` above 24, or below 4 plus the largest lane delay in ``LANE_DELAY``
+     - refused
+   * - ENABLE = 1, MODE = 2 (load)
+     - idle, target 3 in ``LOAD_CFG``
      - refused
    * - ENABLE = 1
-     - BUSY = 1 with ENABLE = 0 (draining)
+     - BUSY = 1 with ENABLE = 0 (draining), or the ``clk`` domain in reset
      - refused
    * - ENABLE = 1, MODE different from the running one
      - ENABLE = 1
      - refused
-   * - ENABLE = 1, same MODE
+   * - ENABLE = 1, MODE = 2 (load)
+     - ENABLE = 1 (a load is running)
+     - refused
+   * - ENABLE = 1, MODE = 0 or 1, same MODE
      - ENABLE = 1
      - no effect
    * - ENABLE = 0
      - any
      - the register takes the written value; a running operation stops (see each mode)
 
-A refused write leaves ``CTRL`` unchanged and sets STATUS.REFUSED, and the response is OKAY. Where the hardware clears ENABLE (end of a load, a refused loop start, a ``rst_n`` abort) in the same ``axil_clk`` cycle as a host write to ``CTRL``, the host write wins.
+A refused write leaves ``CTRL`` unchanged and sets STATUS.REFUSED, and the response is OKAY. Every refusal is decided at the write from register values and the state of the ``clk`` domain. A write with ``wstrb[0]`` = 0 leaves ``CTRL`` unchanged and has no effect.
+
+The hardware clears ENABLE at the end of a load and when ``rst_n`` aborts an operation. Where that clear and a host write to ``CTRL`` fall on the same ``axil_clk`` edge, the clear is applied first and the write is then judged against the cleared state by the table above.
+
+A start takes effect within 16 cycles, and a stop within 4 cycles, of the ``clk`` edge at which the write is accepted. A beat accepted between the write and the stop completes normally.
 
 Matrix mode
 -----------
@@ -254,7 +264,7 @@ Latency and flow control
 
 The array never stalls. A cycle without a beat passes a bubble through the array, which gives no output and does not change the latency of any other vector. The output of a last-pass beat accepted at edge *t* reaches the output FIFO so that it can leave at edge *t* + 19.
 
-An output leaves at the first edge that is at or after both *t* + 19 and one edge after the previous output, at which ``m_axis_tready`` is high. So a result leaves late only if it finds the port stalled or older results still queued, and it then leaves in order at the first free edge. When ``m_axis_tready`` stays high and no older result is queued, every output leaves exactly 19 cycles after its beat.
+An output leaves at the first edge that is at or after both *t* + 19 and one edge after the previous output, at which ``m_axis_tready`` is high. So a result leaves late only if it finds the port stalled or older results still queued, and it then leaves in order at the first free edge. When ``m_axis_tready`` stays high and no older result is queued, every output leaves exactly 19 cycles after its beat. The fixed latency that downstream logic may count on therefore holds while ``m_axis_tready`` is held high. After a stall of *S* cycles the results of the beats accepted from 19 cycles before the stall to 2 cycles after it leave *S* cycles late, and later beats are on time again.
 
 ``s_axis_tready`` is governed by credits. Let *A(t)* be the number of last-pass beats accepted at edges before *t*, and *D(t)* the number of output handshakes at edges at or before *t* - 2 (a credit returns two cycles after its output leaves). At an edge *t* where the mode is running, ``s_axis_tready`` is 1 when the next beat is not in the last pass, or when ``A(t) - D(t) < 21``. The credit count 21 is exactly what the pipeline and the credit return hold at full rate, so the input runs at one beat per cycle while ``m_axis_tready`` is high, and pauses for as long as the output paused, leaving no standing queue. At most 21 results are ever queued.
 
@@ -263,7 +273,7 @@ Start, stop and bubbles
 
 After a start, ``s_axis_tready`` rises within 16 cycles, once the first weight words have been fetched. A testbench must not depend on the exact cycle.
 
-After ENABLE is written 0, ``s_axis_tready`` falls within 4 cycles of the write response and stays 0. Every beat already accepted completes, including its output. A job cut short leaves no output for the passes it did not finish. DONE is set when the last output has left.
+After ENABLE is written 0, ``s_axis_tready`` falls and stays 0. Every beat already accepted completes, and every accepted beat of a last pass gives its output. A job cut short gives no ``m_axis_tlast``. DONE is set when the last output has left.
 
 Loop mode
 ---------
@@ -275,7 +285,7 @@ Iterations and the input
 
 Iteration *j* starts at step ``j * II``. ``s_axis_tready`` is 1 only during the cycle of a starting step, and only when a credit is free (below). If a beat is accepted at the edge that ends step ``j * II``, iteration *j* is valid. Otherwise iteration *j* is empty. The array never holds: an empty iteration runs like any other, but none of its predicated writes happen and it gives no output. Loop-carried values must therefore be kept in the register file or a bank, never on a link, because an empty iteration leaves those intact.
 
-An instruction executed at step *k* with age *d* is enabled when *d* is at least 4 and step ``k - d`` started a valid iteration. Steps before 0 started nothing. Ages below 4 never enable a write, because the input handshake that makes an iteration valid takes that long to reach every slice.
+An instruction executed at step *k* with age *d* is enabled when *d* is at least 4 and step ``k - d`` started a valid iteration. Steps before 0 started nothing. Ages below 4 never enable a write, because the input handshake that makes an iteration valid takes that long to reach every slice, so an AGE of 0 is the way to write nothing. Ages run to 63. An instruction of context *x* belongs to an iteration that started ``x + s * II`` steps earlier for some whole *s*, so every context can write when II is at most 60.
 
 The west operand of PE(*r*, 0) is lane *r* of the most recent accepted beat, taken by instructions from age 2 of that beat's iteration on. It reads 0 before the first beat.
 
@@ -306,15 +316,12 @@ Instruction
    * - ``[19:18]``
      - RSEL
      - result: 0 ALU, 1 product bits ``[15:0]``, 2 product bits ``[30:15]``, 3 product bits ``[31:16]``
-   * - ``[20]``
-     - WEN
-     - write the result to the register file
-   * - ``[24:21]``
+   * - ``[23:20]``
      - WD
      - register written
-   * - ``[29:25]``
+   * - ``[29:24]``
      - AGE
-     - age that enables the register write
+     - age that enables the register write (below 4: no write)
    * - ``[45:30]``
      - IMM
      - immediate operand
@@ -387,7 +394,7 @@ Every PE computes a result at every step, whether or not its iteration is valid.
 Register file
 ^^^^^^^^^^^^^
 
-Each PE has a register file of 8 registers of 16 bits. A read of register 8 to 15 returns 0, and a write to it is dropped. When WEN is 1 and AGE enables the instruction, the result of step *k* is written to register WD. Reads from step *k* + 2 on return the new value. A read at step *k* + 1 returns the value before the write.
+Each PE has a register file of 8 registers of 16 bits. A read of register 8 to 15 returns 0, and a write to it is dropped. When AGE enables the instruction, the result of step *k* is written to register WD. Reads from step *k* + 1 on return the new value, so a value can be carried to the next step through the register file as well as through a link.
 
 Banks
 ^^^^^
@@ -412,16 +419,13 @@ Each slice has two operand banks of 256 words of 64 bits. Lane *r* of a word bel
    * - ``[11:4]``
      - OFFSET
      - address offset
-   * - ``[16:12]``
+   * - ``[17:12]``
      - AGE
      - age that enables the write and the pointer step
-   * - ``[17]``
-     -
-     - 0
 
 - A read at step *k* loads the bank's read register with the word at the address, and operands from step *k* + 2 on see it. Reads are not predicated.
 - A write at step *k* writes the results of the slice's four PEs at step *k* as one word, row *r* in lane *r*, when AGE enables it. The bank has no write mask, so the whole word is written.
-- A read's port cycle is the cycle before its step, and a write's is the cycle after. A read at step *k* + 2 of a bank written at step *k* therefore meets the write on the port. The write takes the port and the read is not performed, so the read register keeps its value. A read at step *k* + 1 returns the word before the write, and a read from step *k* + 3 on returns the new word.
+- A read's port cycle is the cycle before its step, and a write's is the cycle after. A read at step *k* + 2 of a bank written at step *k* therefore meets the write on the port. The write takes the port and the read is not performed, so the read register keeps its value. A write that AGE does not enable does not use the port, and the read is then performed. A read at step *k* + 1 returns the word before the write, and a read from step *k* + 3 on returns the new word.
 - The pointer steps after its access when INC is 1 and AGE enables the instruction. The address of an access at step *k* uses the pointer as left by steps up to *k* - 1.
 
 Output
@@ -429,14 +433,14 @@ Output
 
 The declared latency ``Lat = LOOP_CFG[12:8]`` must lie between 4 plus the largest lane delay and 24. Lane *c* of the output beat of valid iteration *j* is the result of PE(3, *c*) at step ``j * II + Lat - 4 - LANE_DELAY[c]``. ``m_axis_tlast`` is the ``s_axis_tlast`` of the iteration's beat. The output can leave ``Lat`` cycles after the iteration's input handshake, and leaves by the same rule as in matrix mode. An empty iteration gives no output.
 
-Credits work as in matrix mode with ``Lat + 2`` in place of 21, counting every accepted beat.
+Credits work as in matrix mode with ``Lat + 2`` in place of 21, counting every accepted beat, so at most ``Lat + 2`` results (26 at most) are ever queued.
 
 Start and stop
 ^^^^^^^^^^^^^^
 
 At a start, every register file entry, every result of step -1, every product of step -1, both read registers, both pointers and the input lanes are 0. Step 0 follows the start within 16 cycles.
 
-After ENABLE is written 0, no further beat is accepted. Steps go on, with empty iterations, until every valid iteration has given its output. Then the steps stop, and DONE is set when the last output has left.
+After ENABLE is written 0, no further beat is accepted. Steps go on, with empty iterations, until the last valid iteration has reached age 63, so every write of every valid iteration is done. Then the steps stop, and DONE is set when the last output has left.
 
 Load mode
 ---------
@@ -456,7 +460,7 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The array, slices, streams and output FIFO are reset and every vector in flight is lost. A running loop program or load is aborted: the hardware clears ENABLE and sets STATUS.ABORTED. AXI4-Lite keeps working, and the registers keep their values, including writes made during the reset. In the first cycle after the reset the ``clk`` domain copies the configuration registers again. If matrix mode is enabled it starts a new job at *n* = 0, and STATUS.ABORTED is set if it was busy at the reset.
+     - The array, slices, streams and output FIFO are reset and every vector in flight is lost. A running operation of any mode is aborted: the hardware clears ENABLE and sets STATUS.ABORTED. AXI4-Lite keeps working, and the registers keep their values, including writes made during the reset. A start written during the reset is refused. The first start after the reset takes fresh copies of the configuration registers, and a matrix job starts at *n* = 0, so the host restarts the stream at a job boundary.
    * - ``axil_rst_n`` alone
      - The AXI4-Lite handshake outputs and ``irq`` are 0 during the reset, and every register returns to its reset value. ENABLE = 0 is seen by the ``clk`` domain as a stop: beats already accepted complete normally, loop iterations already valid give their outputs, and no new beat is accepted until ENABLE is written again. A load in progress stops with the words already complete written.
    * - both
@@ -465,9 +469,9 @@ Resets
 Order of requests
 -----------------
 
-- An AXI4-Lite read and write that are accepted at the same ``axil_clk`` edge to the same register: the read returns the value before the write.
-- A W1C write to STATUS at the same edge as an event that sets the same bit: the bit stays set.
-- A hardware clear of ENABLE at the same edge as a host write to ``CTRL``: the host write wins.
+- An AXI4-Lite read and write that are accepted at the same ``axil_clk`` edge to the same register: the read returns the value before the write. A write is accepted at the edge of the later of its AW and W handshakes.
+- A W1C write to STATUS at the same edge as an event that sets the same bit: the bit stays set. A read of STATUS at the edge at which an event sets a bit returns the value before the event. An event during the ``axil_clk`` domain's reset is lost. ``irq`` falls within two ``axil_clk`` cycles of the write that clears its last enabled bit.
+- A hardware clear of ENABLE at the same edge as a host write to ``CTRL``: the clear first, then the write is judged against the cleared state.
 - A start while an operation runs or drains: refused (see `Commands`_).
 - A load into a bank or context memory that a running program uses: cannot happen, because a load is refused while a run is enabled or draining.
 - Accumulator updates: passes may be as short as one vector, so the accumulator read of one pass can meet the write of the previous pass to the same word at any distance from 1 to its pipeline depth. Every sum equals the mathematical sum of its passes.
@@ -555,4 +559,6 @@ Timing at the slice ports, with cycle *x* the cycle in which a value stands at t
 
 - Matrix mode: ``west_*_in`` of row *r* in cycle *x* is taken into the activation register of the row's PE at the end of cycle *x*.
 - Loop mode: ``west_act_in`` and ``east_result_in`` in cycle *x* are the W and E operands of the step executed in cycle *x* + 1. ``east_act_out`` and ``west_result_out`` carry the result of the step executed in cycle *x*, in cycle *x*. ``result_data[15:0]`` in cycle *x* + 1 holds the row 3 result of the step executed in cycle *x*, and ``result_valid`` is 0.
+- ``loop_run`` is high from the cycle of ``loop_start`` for as long as steps go on, and once low it stays low until the next ``loop_start``.
+- A prefetch request in row 0's tag acts whether or not the link's valid bit is set, so the first tiles of a job can be requested before any beat arrives.
 - The load bus writes its word within ``LOAD_WRITE_DEPTH`` (4) cycles of the beat that completes it. The link from PE(*r*, *c* - 1) to PE(*r*, *c*) has one register, the activation register of PE(*r*, *c*), so a vector that PE(0, *c*) takes at edge *e* reaches ``result_*`` of slice *c* at edge *e* + 8.

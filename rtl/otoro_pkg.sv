@@ -52,10 +52,10 @@ package otoro_pkg;
   localparam int I_RA = 10;      // [13:10]
   localparam int I_RB = 14;      // [17:14]
   localparam int I_RSEL = 18;    // [19:18]
-  localparam int I_WEN = 20;     // [20]
-  localparam int I_WD = 21;      // [24:21]
-  localparam int I_AGE = 25;     // [29:25]
+  localparam int I_WD = 20;      // [23:20]
+  localparam int I_AGE = 24;     // [29:24], below AGE_MIN means no write
   localparam int I_IMM = 30;     // [45:30]
+  localparam int AGE_W = 6;
   localparam int I_SLICE = 46;   // [63:46], bank control in rows 0 (bank A) and 1 (bank B)
 
   // BANK CONTROL FIELDS (offsets inside the 18-bit slice field)
@@ -63,7 +63,7 @@ package otoro_pkg;
   localparam int B_REL = 2;
   localparam int B_INC = 3;
   localparam int B_OFF = 4;      // [11:4]
-  localparam int B_AGE = 12;     // [16:12]
+  localparam int B_AGE = 12;     // [17:12]
 
   typedef enum logic [3:0] {
     OP_PASSA = 4'd0,
@@ -127,5 +127,20 @@ package otoro_pkg;
   localparam logic [7:0] REG_LOAD_CFG = 8'h20;
   localparam logic [7:0] REG_ID = 8'h24;
   localparam logic [31:0] ID_VALUE = 32'h4F54_0001;
+
+  // TOP LEVEL (used by otoro_cgra and its own units only)
+  typedef enum logic [1:0] {
+    MODE_MATRIX   = 2'd0,
+    MODE_LOOP     = 2'd1,
+    MODE_LOAD     = 2'd2,
+    MODE_RESERVED = 2'd3
+  } mode_e;
+
+  localparam int NORTH_DEPTH = 2;       // register stages from the top's control to every slice
+  localparam int OUTPUT_STAGES = 3;     // aligned result lanes to the m_axis handshake
+  localparam int LANE_DELAY_MAX = 7;
+  localparam int CREDITS_MAX = LOOP_LATENCY_MAX + CREDIT_RETURN;
+  localparam int OUTPUT_FIFO_DEPTH = CREDITS_MAX - 1;  // the m_axis register holds one more
+  localparam int LOAD_DRAIN = NORTH_DEPTH + LOAD_WRITE_DEPTH + 1;
 
 endpackage
