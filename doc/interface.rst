@@ -104,8 +104,10 @@ Clocks and resets
 
 No port accepts a transfer while the logic behind it is in reset:
 
-- While the ``clk`` domain is in reset, and until the last slice has left reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0.
-- While the ``axil_clk`` domain is in reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid`` and ``irq`` are 0.
+- From the first ``clk`` edge after ``rst_n`` falls until the last slice has left reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0. A beat taken at the edge where ``rst_n`` falls is lost with the rest of the traffic in flight.
+- From the first ``axil_clk`` edge after ``axil_rst_n`` falls until its synchronizer releases, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid`` and ``irq`` are 0.
+
+These outputs come from flip-flops with a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one, so they follow the reset at the next edge of their clock rather than at once.
 
 The effect of each reset alone is given under `Resets`_.
 
@@ -511,17 +513,17 @@ The slice is a hardened partition with its own ports. All its ports are on ``clk
      - in
      -
      - north
-     - static configuration of the running operation
+     - static configuration of the running operation, settled at least one cycle before ``loop_start`` and before the first request or vector of a matrix job
    * - ``loop_start``, ``loop_run``, ``iter_valid``
      - in
      - 1
      - north
-     - loop sequencing: step 0 executes ``SLICE_FETCH`` (5) cycles after the cycle in which ``loop_start`` is high, steps go on while ``loop_run`` is high (with the same offset), and ``iter_valid`` is high ``ITER_VALID_DELAY`` (3) cycles after the execute cycle of a step that started a valid iteration
+     - loop sequencing: step 0 executes ``SLICE_FETCH`` (5) cycles after the cycle in which ``loop_start`` is high, steps go on while ``loop_run`` is high (with the same offset), and ``iter_valid`` is high ``ITER_VALID_DELAY`` (3) cycles after the execute cycle of a step that started a valid iteration. In matrix mode ``loop_start`` empties the weight prefetch queue.
    * - ``load_en``, ``load_target[1:0]``, ``load_addr[7:0]``, ``load_quarter[1:0]``, ``load_data[63:0]``
      - in
      -
      - north
-     - load bus; a context word is written with its fourth quarter
+     - load bus; the four quarters of a context word come in order, 0 to 3, and the word is written with the fourth
    * - ``west_act_in[63:0]``, ``west_valid_in[3:0]``, ``west_tag_in[47:0]``
      - in
      -
@@ -553,7 +555,9 @@ The slice is a hardened partition with its own ports. All its ports are on ``clk
      - south
      - scan
 
-In matrix mode each link carries a tag with the vector. Bit 0 marks the first vector of a weight tile in every row. In row 0, bit 1 requests a read of the weight word at the address in bits ``[9:2]``, which the slice keeps in a prefetch queue of four words. In row 3, bit 1 marks the last vector of a job, bits ``[9:2]`` give the position *v* in its pass, bit 10 selects add rather than write, and bit 11 marks the last pass. A request must reach a slice at least three cycles before the first vector of its tile.
+In matrix mode each link carries a tag with the vector. Bit 0 marks the first vector of a weight tile in every row. In row 0, bit 1 requests a read of the weight word at the address in bits ``[9:2]``, which the slice keeps in a prefetch queue of ``PREFETCH_DEPTH`` (4) words. At most four words may have been requested and not yet taken by the first vector of their tile. In row 3, bit 1 marks the last vector of a job, bits ``[9:2]`` give the position *v* in its pass, bit 10 selects add rather than write, and bit 11 marks the last pass. A request must reach a slice at least three cycles before the first vector of its tile.
+
+A word that no tile takes stays in the queue, for example after a job cut short. The top therefore raises ``loop_start`` (or ``rst``) for one cycle at every start of matrix mode, before the first request. That cycle empties the queue and drops the reads still in flight, but keeps a request that arrives in the same cycle.
 
 Timing at the slice ports, with cycle *x* the cycle in which a value stands at the port:
 

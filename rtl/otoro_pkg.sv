@@ -142,5 +142,6 @@ package otoro_pkg;
   localparam int CREDITS_MAX = LOOP_LATENCY_MAX + CREDIT_RETURN;
   localparam int OUTPUT_FIFO_DEPTH = CREDITS_MAX - 1;  // the m_axis register holds one more
   localparam int LOAD_DRAIN = NORTH_DEPTH + LOAD_WRITE_DEPTH + 1;
+  localparam int LOOP_DRAIN = 1 << AGE_W;       // last valid iteration to its largest age, and its writes
 
 endpackage
