@@ -72,11 +72,23 @@
     "data": [
       "tests/cases"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=tiles",
+      "+test=passes",
+      "+test=backpressure",
+      "+test=loop_filter",
+      "+test=loop_bank",
+      "+test=rst",
+      "+test=axil_rst",
+      "+test=axil",
+      "+test=load"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/otoro_model.py",
   "macros": [
+    "otoro_slice",
     "fakeram_256x64",
     "fakeregfile_128x64",
     "fakeram7_64x256"
@@ -85,8 +97,7 @@
   "flow": {
     "config": "flow/otoro_cgra/config.mk",
     "sdc": [
-      "constraints/otoro_cgra.func.sdc",
-      "constraints/otoro_cgra.shift.sdc"
+      "constraints/otoro_cgra.func.sdc"
     ]
   },
   "goal": {

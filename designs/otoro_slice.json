@@ -60,7 +60,18 @@
     "data": [
       "tests/cases"
     ],
-    "plusargs": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=tiles",
+      "+test=passes",
+      "+test=backpressure",
+      "+test=loop_filter",
+      "+test=loop_bank",
+      "+test=rst",
+      "+test=axil_rst",
+      "+test=axil",
+      "+test=load"
+    ],
     "instance": "dut.u_slice_0"
   },
   "spec": "doc/interface.rst",

@@ -120,7 +120,9 @@ module otoro_axil_regs
   end
 
   always_ff @(posedge clk) begin
-    if (write_fire) begin
+    if (reset) begin
+      s_axil_bresp <= RESP_OKAY;
+    end else if (write_fire) begin
       s_axil_bresp <= write_index < 6'(REGISTER_COUNT) ? RESP_OKAY : RESP_SLVERR;
     end
   end
@@ -301,6 +303,13 @@ module otoro_axil_regs
   always_ff @(posedge clk) begin
     if (read_fire) begin
       s_axil_rdata <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s_axil_rresp <= RESP_OKAY;
+    end else if (read_fire) begin
       s_axil_rresp <= read_index < 6'(REGISTER_COUNT) ? RESP_OKAY : RESP_SLVERR;
     end
   end

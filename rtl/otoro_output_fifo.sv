@@ -94,9 +94,20 @@ module otoro_output_fifo
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      {m_axis_tlast, m_axis_tdata} <= head;
+      m_axis_tdata <= head[COLS*LANE_W-1:0];
     end else if (bypass) begin
-      {m_axis_tlast, m_axis_tdata} <= {push_last, push_data};
+      m_axis_tdata <= push_data;
+    end
+  end
+
+  // Framing is a control output, so it is reset and never unknown.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_axis_tlast <= 1'b0;
+    end else if (pop) begin
+      m_axis_tlast <= head[COLS*LANE_W];
+    end else if (bypass) begin
+      m_axis_tlast <= push_last;
     end
   end
 

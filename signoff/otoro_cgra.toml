@@ -21,7 +21,7 @@ sdc = ["constraints/otoro_cgra.shift.sdc"]
 name = "otoro_slice"
 lef = "build/otoro_cgra/abstract/otoro_slice.lef"
 gds = "build/otoro_slice/base/final.gds"
-lib = { slow = "build/otoro_cgra/abstract/otoro_slice_slow.lib", fast = "build/otoro_cgra/abstract/otoro_slice_fast.lib" }
+lib = { slow = "build/otoro_cgra/abstract/otoro_slice_slow.lib", typical = "build/otoro_cgra/abstract/otoro_slice_typical.lib", fast = "build/otoro_cgra/abstract/otoro_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

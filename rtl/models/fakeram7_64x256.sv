@@ -1,21 +1,28 @@
-// Simulation model of the fakeram7_64x256 macro: single port, synchronous read and write.
+// Behavioural model of the 64x256 context macro: read-first, output unknown while not enabled.
 module fakeram7_64x256 (
-  output logic [255:0] rd_out,
-  input  logic [5:0]   addr_in,
-  input  logic         we_in,
-  input  logic [255:0] wd_in,
-  input  logic         clk,
-  input  logic         ce_in
+  output reg [255:0] rd_out,
+  input      [5:0]   addr_in,
+  input              we_in,
+  input      [255:0] wd_in,
+  input              clk,
+  input              ce_in
 );
 
-  logic [255:0] memory [64];
+  reg [255:0] mem [0:63];
+  integer i;
 
-  // The Liberty defines no read data for a write cycle, so the output holds on a write.
-  always_ff @(posedge clk) begin
-    if (ce_in && we_in)
-      memory[addr_in] <= wd_in;
-    if (ce_in && !we_in)
-      rd_out <= memory[addr_in];
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (^{we_in, addr_in} === 1'bx) begin
+        for (i = 0; i < 64; i = i + 1)
+          mem[i] <= 256'bx;
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 256'bx;
+    end
   end
 
 endmodule

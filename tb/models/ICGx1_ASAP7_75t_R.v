@@ -1,0 +1,17 @@
+// Behavioural model of the kit's clock gate: enable latched while CLK is low.
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
