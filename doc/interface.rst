@@ -428,7 +428,7 @@ Each slice has two operand banks of 256 words of 64 bits. Lane *r* of a word bel
 - A read at step *k* loads the bank's read register with the word at the address, and operands from step *k* + 2 on see it. Reads are not predicated.
 - A write at step *k* writes the results of the slice's four PEs at step *k* as one word, row *r* in lane *r*, when AGE enables it. The bank has no write mask, so the whole word is written.
 - A read's port cycle is the cycle before its step, and a write's is the cycle after. A read at step *k* + 2 of a bank written at step *k* therefore meets the write on the port. The write takes the port and the read is not performed, so the read register keeps its value. A write that AGE does not enable does not use the port, and the read is then performed. A read at step *k* + 1 returns the word before the write, and a read from step *k* + 3 on returns the new word.
-- The pointer steps after its access when INC is 1 and AGE enables the instruction. The address of an access at step *k* uses the pointer as left by steps up to *k* - 1.
+- The pointer steps when INC is 1 and AGE enables the instruction, whatever MODE is and whether or not a read was performed. The address of an access at step *k* uses the pointer as left by steps up to *k* - 1.
 
 Output
 ^^^^^^
@@ -449,7 +449,7 @@ Load mode
 
 A load writes ``LOAD_CFG[23:16] + 1`` words from the input stream into one memory: bank A, bank B or the context memory of the slice ``LOAD_CFG[2:0]``, or of every slice when ``LOAD_CFG[3]`` is 1. A bank word takes one beat. A context word takes four beats, the first holding the row 0 instruction. Word *i* is written at address ``LOAD_CFG[15:8] + i``, modulo 256 for a bank and modulo 64 for a context memory. ``s_axis_tready`` is 1 in every cycle of the load until its last beat has been accepted. ``s_axis_tlast`` is ignored and ``m_axis`` stays idle.
 
-When the last beat has been accepted the hardware clears ENABLE. BUSY falls and DONE is set once the last word is written. A start of any mode is refused until then. After ENABLE is written 0 during a load, no further beat is accepted, and the words already complete stay written.
+When the last beat has been accepted the hardware clears ENABLE. BUSY falls and DONE is set once the last word is written. A start of any mode is refused until then. After ENABLE is written 0 during a load, no further beat is accepted, and the words already complete stay written. A load stopped so never writes its last word and sets no DONE.
 
 A load is refused while a matrix or loop run is enabled or draining (see `Commands`_), so a load never meets a running program on a bank or a context memory.
 
