@@ -1,0 +1,79 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+TOP_DIR = $(OTORO_ROOT)/flow/otoro_cgra
+
+# DESIGN
+# The slice comes from its Liberty view alone: slang gives a black box of its RTL the
+# slice's genvars as parameters. The SRAM views let the slice's memory wrappers be read.
+export DESIGN_NAME = otoro_cgra
+export DESIGN_NICKNAME = otoro_cgra
+export VERILOG_FILES ?= $(OTORO_ROOT)/rtl/otoro_pkg.sv \
+  $(filter-out %/otoro_pkg.sv %/otoro_slice.sv,$(sort $(wildcard $(OTORO_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(OTORO_ROOT)/constraints/otoro_cgra.func.sdc
+
+# The output FIFO (about 4,100 bits) and the deskew lines are meant as flops.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# The flow times scan_en and test_mode free, so that shift paths get hold repair too.
+export OTORO_SCAN_FREE = 1
+
+# SLICE VIEWS
+export OTORO_SLICE_VIEWS ?= $(OTORO_ROOT)/build/otoro_cgra/abstract
+export ADDITIONAL_LEFS = $(OTORO_SLICE_VIEWS)/otoro_slice.lef
+export ADDITIONAL_LIBS = $(OTORO_SLICE_VIEWS)/otoro_slice_slow.lib $(OTORO_SRAM_LIBS)
+export SLOW_LIB_FILES += $(OTORO_SLICE_VIEWS)/otoro_slice_slow.lib
+export FAST_LIB_FILES += $(OTORO_SLICE_VIEWS)/otoro_slice_fast.lib
+
+# FLOORPLAN
+# Bands around the slice row, in um. The die follows from the slice's own size.
+export OTORO_WEST = 15
+export OTORO_EAST = 20
+export OTORO_CHANNEL = 10
+export OTORO_SOUTH = 12
+export OTORO_NORTH = 25
+export OTORO_MARGIN = 1.08
+
+# Slices sit on the 0.048 um M5 grid in x, for their M5 pins, and flush on a row in y.
+# The narrowed revision gives away the top 5% of the die height, rounded up to whole
+# rows, and both variants keep their rows below that strip.
+slice_size := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(OTORO_SLICE_VIEWS)/otoro_slice.lef)
+geometry := $(shell awk -v size="$(slice_size)" -v west=$(OTORO_WEST) -v east=$(OTORO_EAST) \
+  -v channel=$(OTORO_CHANNEL) -v south=$(OTORO_SOUTH) -v north=$(OTORO_NORTH) -v margin=$(OTORO_MARGIN) \
+  -f $(TOP_DIR)/geometry.awk)
+ifneq ($(words $(geometry)),10)
+  $(error otoro_cgra: no floorplan from slice size '$(slice_size)' in $(OTORO_SLICE_VIEWS)/otoro_slice.lef)
+endif
+export OTORO_SLICE_X = $(word 1,$(geometry))
+export OTORO_SLICE_Y = $(word 2,$(geometry))
+export OTORO_SLICE_PITCH = $(word 3,$(geometry))
+export OTORO_SLICE_WIDTH = $(word 4,$(geometry))
+export OTORO_SLICE_HEIGHT = $(word 5,$(geometry))
+export OTORO_DIE_WIDTH = $(word 6,$(geometry))
+export OTORO_DIE_HEIGHT = $(word 7,$(geometry))
+export OTORO_STRIP = $(word 8,$(geometry))
+
+ifeq ($(FLOW_VARIANT),narrow)
+  top_edge = $(shell awk 'BEGIN { printf "%.3f", $(OTORO_DIE_HEIGHT) - $(OTORO_STRIP) }')
+else
+  top_edge = $(OTORO_DIE_HEIGHT)
+endif
+export DIE_AREA = 0 0 $(OTORO_DIE_WIDTH) $(top_edge)
+export CORE_AREA = $(OTORO_MARGIN) $(OTORO_MARGIN) $(word 9,$(geometry)) $(word 10,$(geometry))
+
+# The platform's tracks are made first; this moves the M6 tracks to the slices' grid.
+export FOOTPRINT_TCL = $(TOP_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/slices.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# POWER GRID AND PINS
+# Pins follow the grid, so that none lands on a strap of its own layer.
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/pins.tcl
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl
+export SKIP_REPORT_METRICS = 1

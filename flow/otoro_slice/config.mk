@@ -1,0 +1,52 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+SLICE_DIR = $(OTORO_ROOT)/flow/otoro_slice
+
+# DESIGN
+export DESIGN_NAME = otoro_slice
+export DESIGN_NICKNAME = otoro_slice
+export VERILOG_FILES ?= $(OTORO_ROOT)/rtl/otoro_pkg.sv \
+                        $(filter-out %/otoro_pkg.sv,$(sort $(wildcard $(OTORO_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(OTORO_ROOT)/constraints/otoro_slice.sdc
+export ADDITIONAL_LEFS = $(OTORO_SRAM_LEFS)
+export ADDITIONAL_LIBS = $(OTORO_SRAM_LIBS)
+
+# FLOORPLAN
+# Height is fixed by the top (8 slices side by side in about 515 x 257 um). The width is set from
+# the first synthesis for 53% utilization (cells with taps, buffers and clock tree, plus macros,
+# over the core):
+#   cells from synthesis    3,215.3 um2  (25,526 cells)
+#   less abc's buffers       -248.1 um2  (2,762, removed ahead of global placement)
+#   port and repair buffers   130.0 um2  (as the first placement put back)
+#   scan swap                 216.2 um2  (2,966 flops, 0.0729 um2 more each)
+#   taps                       58.5 um2  (2,005 at 0.0292 um2: an endcap at each end of 806 rows
+#                                         and one tap each 25 um)
+#   SRAM hold buffers          57.0 um2
+#   clock tree                 30.0 um2  (an estimate for about 3,000 sinks)
+#   macros                  3,241.5 um2  (2 x 702.2 + 280.9 + 1,556.1)
+#   total                   6,700.4 um2, over 0.53 = 12,642 um2 of core
+# The core is the die less 1.08 um at the south and 1.30 um at the north, which keeps 806 whole
+# rows (217.62 um) and every rail inside the die, and less two sites (0.108 um) at the west and east,
+# so that the M1 and M2 rails stop short of the edges and the supply pins stay on M6 alone. The
+# macros sit flush with the die's west edge. A core 12,642 / 217.62 = 58.09 um wide gives a die of
+# 58.31 um, on the site grid 1,080 sites (58.320 um).
+export DIE_AREA = 0 0 58.320 220
+export CORE_AREA = 0.108 1.08 58.212 218.70
+export FOOTPRINT_TCL = $(SLICE_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_DIR)/post_floorplan.tcl
+
+# POWER GRID
+# Straps as width spacing pitch offset (um), read by pdn.tcl and by the pin placement in floorplan.tcl.
+export OTORO_STRAPS_M5 = 0.12 0.072 5.4 2.7
+export OTORO_STRAPS_M6 = 0.288 0.096 5.4 2.7
+export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+
+# ROUTING LAYERS
+# M1 to M6: the top routes over the slices on M7.
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+# Global placement spreads to this density. Above the core's 53% it leaves room for the buffers
+# that repair adds along the macro pins and the east edge.
+export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = $(SLICE_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/post_detail_place.tcl
