@@ -82,7 +82,9 @@
       "+test=rst",
       "+test=axil_rst",
       "+test=axil",
-      "+test=load"
+      "+test=load",
+      "+test=loop_random",
+      "+test=loop_short"
     ]
   },
   "spec": "doc/interface.rst",

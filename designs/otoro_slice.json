@@ -70,7 +70,9 @@
       "+test=rst",
       "+test=axil_rst",
       "+test=axil",
-      "+test=load"
+      "+test=load",
+      "+test=loop_random",
+      "+test=loop_short"
     ],
     "instance": "dut.u_slice_0"
   },

@@ -396,7 +396,7 @@ Every PE computes a result at every step, whether or not its iteration is valid.
 Register file
 ^^^^^^^^^^^^^
 
-Each PE has a register file of 8 registers of 16 bits. A read of register 8 to 15 returns 0, and a write to it is dropped. When AGE enables the instruction, the result of step *k* is written to register WD. Reads from step *k* + 1 on return the new value, so a value can be carried to the next step through the register file as well as through a link.
+Each PE has a register file of 6 registers of 16 bits. A read of register 6 to 15 returns 0, and a write to it is dropped. When AGE enables the instruction, the result of step *k* is written to register WD. Reads from step *k* + 1 on return the new value, so a value can be carried to the next step through the register file as well as through a link.
 
 Banks
 ^^^^^

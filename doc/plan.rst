@@ -47,7 +47,25 @@ The top contains:
 - the output path: the deskew crossbar, rounding and saturation to 16 bits, the output FIFO and ``m_axis``
 - the reset synchronizers, and the wrappers for SRAMs, clock gates and synchronizers
 
-``RF_DEPTH`` is the parameter that moves the slice's size most. It is planned at 8 and may lie anywhere from 4 to 16 without changing throughput. We set it once, after the first synthesis, to the value that brings the slice nearest 24,000 cells. A change also changes the register count given in "Otoro-CGRA interface", section "Register file".
+``RF_DEPTH`` is the parameter that moves the slice's size most. It was planned at 8 and may lie anywhere from 4 to 16 without changing throughput. We set it once, after the first synthesis, to the value that brings the slice nearest 24,000 cells. The flow's slice synthesis (hierarchical, scan flops not yet swapped, macros counted as cells) gave these counts, recorded in the run record "Register-file depth":
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RF_DEPTH``
+     - slice cells
+     - distance from 24,000
+   * - 4
+     - 22,900
+     - 1,100
+   * - 6
+     - 23,689
+     - 311
+   * - 8
+     - 25,053
+     - 1,053
+
+So ``RF_DEPTH`` is 6, and "Otoro-CGRA interface", section "Register file", gives six registers.
 
 Array modes
 -----------

@@ -16,8 +16,9 @@ SEG_FIRST, SEG_COUNT, SEG_OUTPUTS, SEG_GAP, SEG_READY, SEG_FLAGS, SEG_TAG, SEG_S
 FLAG_TLAST_ERROR = 1
 
 # source gap and sink ready patterns, decoded by the bench
-GAP_NONE, GAP_SHORT, GAP_LONG, GAP_BURST = range(4)
-READY_ALWAYS, READY_HALF, READY_MOSTLY, READY_STALLS = range(4)
+GAP_NONE, GAP_SHORT, GAP_LONG, GAP_BURST, GAP_TABLE = range(5)
+READY_ALWAYS, READY_HALF, READY_MOSTLY, READY_STALLS, READY_PAUSES = range(5)
+GAP_MAX = 255           # cycles of tvalid low before a beat, bits [79:72] of its table entry
 
 
 class Run:
@@ -67,6 +68,10 @@ class Run:
         config = LoadConfig(column, broadcast, bank, first, len(words))
         return self.load(config, words, **kwargs)
 
+    def load_words(self, column, words, **kwargs):
+        """Load context words 0 to len(words) - 1 of one slice, four instruction words each."""
+        return self.load(LoadConfig(column, False, 2, 0, len(words)), words, **kwargs)
+
     def load_program(self, contexts, columns=range(m.COLS), broadcast_from=None, **kwargs):
         """Load context words 0 to II - 1 of each slice, contexts[c][k][r] being text."""
         if broadcast_from is not None:
@@ -108,6 +113,41 @@ class Run:
         return self.segment(m.MODE_LOOP, beats, outputs, loop=config.loop_cfg(),
                             lanes=config.lane_delays(), **kwargs)
 
+    def paced_loop(self, config, iterations, **kwargs):
+        """Loop run with empty iterations at known steps.
+
+        iterations holds (data, tlast) for a valid iteration and None for an
+        empty one, and the first must be valid. The bench keeps tvalid low for
+        the cycles given with each beat after the previous beat was taken, and
+        m_axis_tready high so that every starting step has a credit.
+        """
+        assert iterations[0] is not None
+        outputs = m.Loop(self.chip, config).run(iterations)
+        beats = []
+        empty = 0
+        for entry in iterations:
+            if entry is None:
+                empty += 1
+                continue
+            gap = empty * config.ii + self.rng.randrange(config.ii) if beats else 0
+            assert gap <= GAP_MAX, f"{self.name}: {empty} empty iterations at II {config.ii} need too long a gap"
+            assert not beats or m.iterations_passed(gap, config.ii) == empty
+            beats.append((entry[0], entry[1], gap))
+            empty = 0
+        return self.segment(m.MODE_LOOP, beats, outputs, gap=GAP_TABLE, ready=READY_ALWAYS,
+                            loop=config.loop_cfg(), lanes=config.lane_delays(), **kwargs)
+
+    def dump_banks(self, banks=(0, 1), **kwargs):
+        """Matrix jobs that send every word of the banks out, one lane a beat.
+
+        A one-hot activation of 1 at shift 0 gives Y[c] = W[r][c] exactly, and a
+        tile of four beats walks the rows of one word.
+        """
+        for bank in banks:
+            for first in range(0, m.BANK_WORDS, 64):
+                config = MatrixConfig(vectors=256, tile=4, weight_addr=first, weight_bank=bank, shift=0)
+                self.matrix(config, [1 << (16 * (n % m.ROWS)) for n in range(256)], **kwargs)
+
     # DATA
 
     def words(self, count, scale=0x8000):
@@ -126,7 +166,8 @@ class Run:
         table = [len(self.segments)] + [value for fields in self.segments for value in fields]
         lines = [HEADER] + [f"{value & 0xFFFFFFFF:08x}" for value in table]
         (folder / f"{self.name}.seg.hex").write_text("\n".join(lines) + "\n")
-        lines = [HEADER] + [f"{int(last) << 64 | data:017x}" for data, last in self.beats]
+        lines = [HEADER] + [f"{(beat[2] if len(beat) > 2 else 0) << 72 | int(beat[1]) << 64 | beat[0]:020x}"
+                            for beat in self.beats]
         (folder / f"{self.name}.in.hex").write_text("\n".join(lines) + "\n")
         lines = [HEADER]
         for out in self.expect:
@@ -239,6 +280,125 @@ def uniform_program(rsel_row2="PASSA N #-3 rsel=q15"):
         ii=2, latency=14, lane_delay=[7 - c for c in range(m.COLS)])
 
 
+# RANDOM LOOP PROGRAMS
+# ADD, SUB and XOR keep every bit of their operands, so they are drawn more often.
+OP_WEIGHTS = [1, 4, 4, 1, 1, 4, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1]
+IMMEDIATES = [0x0000, 0x0001, 0x000F, 0x7FFF, 0x8000, 0xFFFF]
+
+
+def random_age(rng, context, ii, young=False):
+    """Mostly an age at which the instruction can write, with the smallest ones often.
+
+    Now and then the age is one off such an age, which never writes when II is
+    above 1, so that a write enabled by the neighbouring age shows. A young
+    program keeps to the ages below 8, where the enables are decided late.
+    """
+    oldest = 7 if young else m.AGE_MAX
+    ages = [age for age in range(m.AGE_MIN, oldest + 1) if (age - context) % ii == 0]
+    draw = rng.random()
+    if ages and draw < 0.65:
+        return rng.choice(ages[:2]) if rng.random() < 0.4 else rng.choice(ages)
+    if ages and draw < 0.85:
+        return min(m.AGE_MAX, max(0, rng.choice(ages[:3]) + rng.choice([-1, 1])))
+    return rng.randrange(oldest + 1)
+
+
+def random_register(rng):
+    """A register of the file mostly, and now and then one above it that reads 0 and keeps no write."""
+    return rng.randrange(m.RF_DEPTH) if rng.random() < 0.85 else rng.randrange(16)
+
+
+def random_source(rng, row, column, other=None):
+    """Any of the eight sources, but seldom one that the array's edge holds at 0 or the other operand's."""
+    weights = [1 if row == 0 else 2, 1 if row == m.ROWS - 1 else 2, 1 if column == m.COLS - 1 else 2, 6, 3, 2, 2, 3]
+    if other is not None and other != m.SOURCES.index("RF"):
+        weights[other] = 0.2
+    return rng.choices(range(8), weights)[0]
+
+
+def random_instruction(rng, row, column, context, ii, written, young):
+    """Operand a mostly from the west, so that the input lanes travel east through the array.
+
+    written is the register that the previous context writes, which one of the
+    operands now and then reads in the step that follows the write.
+    """
+    west = rng.random() < (0.8 if column == 0 else 0.5)
+    srca = m.SOURCES.index("W") if west else random_source(rng, row, column)
+    insn = m.Instruction(op=rng.choices(range(16), OP_WEIGHTS)[0], srca=srca,
+                         srcb=random_source(rng, row, column, srca), ra=random_register(rng), rb=random_register(rng),
+                         rsel=0 if rng.random() < 0.75 else rng.randrange(1, 4), wd=random_register(rng),
+                         age=random_age(rng, context, ii, young),
+                         imm=rng.choice(IMMEDIATES) if rng.random() < 0.3 else rng.randrange(0x10000))
+    if rng.random() < 0.3:
+        if rng.random() < 0.5:
+            insn.srcb, insn.rb = m.SOURCES.index("RF"), written
+        else:
+            insn.srca, insn.ra = m.SOURCES.index("RF"), written
+    if row < 2:
+        insn.bank = random_bank_control(rng, row, context, ii, young).encode()
+    return insn
+
+
+def random_bank_control(rng, bank, context, ii, young):
+    """Mostly a write to a log at the pointer, which records the slice's results at that step.
+
+    Bank B is read more often than bank A, so that both operand banks are read
+    while every step still has a write that the matrix dump shows.
+    """
+    mode = rng.choices([m.BANK_NONE, m.BANK_READ, m.BANK_WRITE, 3], [1, 3 + 2 * bank, 6 - 2 * bank, 1])[0]
+    log = mode == m.BANK_WRITE and rng.random() < 0.7
+    return m.BankControl(mode, log or rng.random() < 0.5, log or rng.random() < 0.3,
+                         0 if log and rng.random() < 0.5 else rng.randrange(m.BANK_WORDS),
+                         random_age(rng, context, ii, young))
+
+
+def random_program(rng, ii, young=False):
+    """Words of contexts 0 to II - 1 of every slice, a new instruction in every PE and context."""
+    program = [[[0] * m.ROWS for _ in range(ii)] for _ in range(m.COLS)]
+    for column in range(m.COLS):
+        for row in range(m.ROWS):
+            written = random_register(rng)
+            for context in range(ii):
+                insn = random_instruction(rng, row, column, context, ii, written, young)
+                program[column][context][row] = insn.encode()
+                written = insn.wd
+    return program
+
+
+def random_loop_config(rng, ii, latency=None):
+    """Random lane delays and declared latency, or delays that fit the latency given."""
+    if latency is None:
+        delays = [rng.randrange(m.LANE_DELAY_MAX + 1) for _ in range(m.COLS)]
+        latency = rng.randrange(m.LOOP_OUT_OFFSET + max(delays), m.LOOP_LATENCY_MAX + 1)
+    else:
+        delays = [rng.randrange(min(m.LANE_DELAY_MAX, latency - m.LOOP_OUT_OFFSET) + 1) for _ in range(m.COLS)]
+    return LoopConfig(ii=ii, latency=latency, lane_delay=delays)
+
+
+def random_iterations(run, ii, count):
+    """count valid iterations with random data and tlast, and now and then empty ones between them."""
+    iterations = []
+    for index, word in enumerate(run.words(count)):
+        if index > 0:
+            empty = run.rng.choice([0, 0, 0, 0, 0, 1, 1, 2, 3])
+            iterations.extend([None] * min(empty, (GAP_MAX + 1) // ii - 1))
+        iterations.append((word, run.rng.random() < 0.3))
+    return iterations
+
+
+def age_program(write_age):
+    """II = 2, every PE adds its west operand into R1 in context 0 at write_age.
+
+    At age 4 that write is made, and at age 5 it never is, because age 5
+    belongs to context 1. Context 1 shows R1 in every PE, and rows 0 and 1
+    log the slice's results in both banks.
+    """
+    accumulate = [f"ADD W R1 wr=R1@{write_age}"] * m.ROWS
+    show = ["XOR R1 W bank=write rel inc bage=5", "XOR R1 W bank=write rel inc off=0x80 bage=5", "XOR R1 W",
+            "XOR R1 W"]
+    return [[list(accumulate), list(show)] for _ in range(m.COLS)]
+
+
 def loop_beats(run, count, last_every=7, scale=0x8000):
     return [(word, index % last_every == last_every - 1) for index, word in enumerate(run.words(count, scale))]
 
@@ -302,6 +462,11 @@ def backpressure():
     program, config = filter_program()
     run.load_program(program)
     run.loop(config, loop_beats(run, 200), ready=READY_STALLS)
+    # long stalls fill the credits at the end of a last pass, and the next job's first pass is still taken
+    run.matrix(MatrixConfig(vectors=7, passes=2, tile=2, shift=17), run.words(280), gap=GAP_SHORT,
+               ready=READY_PAUSES)
+    run.matrix(MatrixConfig(vectors=21, passes=2, tile=5, shift=17), run.words(168), gap=GAP_SHORT,
+               ready=READY_PAUSES)
     return run
 
 
@@ -415,7 +580,47 @@ def load():
     return run
 
 
-RUNS = [workload, tiles, passes, backpressure, loop_filter, loop_bank, rst, axil_rst, axil, load]
+def random_programs(name, seed, programs):
+    """Random programs in turn, each given as (II, valid iterations, declared latency or None, young).
+
+    Each program runs once and leaves its bank writes to be read out in matrix mode.
+    """
+    run = Run(name, seed)
+    # random words in both banks, and the first 32 of each slice its own
+    for bank in range(2):
+        run.load_bank(bank, 0, 0, run.words(m.BANK_WORDS), broadcast=True)
+        for column in range(m.COLS):
+            run.load_bank(bank, column, 0, run.words(32))
+    for ii, count, latency, young in programs:
+        program = random_program(run.rng, ii, young)
+        for column in range(m.COLS):
+            run.load_words(column, program[column])
+        run.paced_loop(random_loop_config(run.rng, ii, latency), random_iterations(run, ii, count))
+        run.dump_banks()
+    return run
+
+
+def loop_random():
+    # the first four take the smallest declared latencies
+    return random_programs("loop_random", 11, ((1, 60, 4, False), (2, 40, 7, False), (3, 30, 5, False),
+                                               (5, 24, 6, False), (2, 40, None, True), (17, 10, None, False),
+                                               (33, 8, None, False), (64, 6, None, False)))
+
+
+def loop_short():
+    run = random_programs("loop_short", 12, ((1, 50, None, False), (1, 50, None, True), (2, 40, 8, False),
+                                             (3, 30, None, True), (4, 30, None, False), (6, 20, None, False),
+                                             (9, 16, None, True), (48, 6, None, False)))
+    # register writes at age 4, and none at age 5 in a context that age 4 enables
+    for write_age in (4, 5):
+        run.load_program(age_program(write_age))
+        run.paced_loop(random_loop_config(run.rng, 2), random_iterations(run, 2, 40))
+        run.dump_banks()
+    return run
+
+
+RUNS = [workload, tiles, passes, backpressure, loop_filter, loop_bank, rst, axil_rst, axil, load, loop_random,
+        loop_short]
 
 
 def main():

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 # ARRAY AND TIMING CONSTANTS
 ROWS = 4
 COLS = 8
-RF_DEPTH = 8
+RF_DEPTH = 6
 BANK_WORDS = 256
 CTX_WORDS = 64
 MATRIX_LATENCY = 19
@@ -11,6 +11,7 @@ CREDIT_RETURN = 2
 CREDITS = MATRIX_LATENCY + CREDIT_RETURN
 LOOP_LATENCY_MAX = 24
 LOOP_OUT_OFFSET = 4
+LANE_DELAY_MAX = 7
 AGE_MIN = 4
 AGE_MAX = 63
 MODE_MATRIX = 0
@@ -447,17 +448,16 @@ class Loop:
                 words = chip.contexts[column][context]
                 for bank in range(2):
                     control = BankControl.decode(words[bank] >> 46)
-                    if control.mode not in (BANK_READ, BANK_WRITE):
-                        continue
                     address = ((pointer[bank][column] if control.rel else 0) + control.offset) % BANK_WORDS
                     allowed = enabled(step, control.age)
                     if control.mode == BANK_READ:
                         collision = any(w[0] == step - 2 and w[1] == bank and w[2] == column for w in bank_writes)
                         if not collision:
                             read_loads.append((step, bank, column, chip.banks[bank][column][address]))
-                    elif allowed:
+                    elif control.mode == BANK_WRITE and allowed:
                         word = pack([new_result[row][column] for row in range(ROWS)])
                         bank_writes.append((step, bank, column, address, word))
+                    # the pointer steps whatever MODE is, 0 and 3 included
                     if control.inc and allowed:
                         pointer[bank][column] = (pointer[bank][column] + 1) % BANK_WORDS
 
@@ -521,3 +521,13 @@ class PortTiming:
             self.beats += 1
         self.edge_index += 1
         return accepted, leaves
+
+
+def iterations_passed(gap, ii):
+    """Empty iterations between two beats in loop mode with every credit free.
+
+    The source keeps tvalid low for gap cycles after a beat is taken at edge t,
+    so the next beat is offered from edge t + gap + 1 and taken at the first
+    starting step from there.
+    """
+    return -(-(gap + 1) // ii) - 1

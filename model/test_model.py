@@ -269,6 +269,19 @@ class LoopTest(unittest.TestCase):
         self.assertEqual(m.lanes(out[0].data, 8), [444, 1444, 444, 444, 2444, 1444, 1444, 2444])
         self.assertEqual(chip.banks[0][3][5], m.pack([1, 2, 3, 1444]))
 
+    def test_pointer_steps_without_access(self):
+        # INC steps the pointer with MODE 0 (age 4) and MODE 3 (age 5) as well, ahead of the write at age 6
+        chip = m.Chip()
+        program = [["PASSA #1 bank=write rel inc off=0x20 bage=6", "PASSA #2", "PASSA #3", "PASSA #4"],
+                   ["PASSA #5 inc bage=4", "PASSA #6", "PASSA #7", "PASSA #8"],
+                   ["PASSA #9 inc bage=5", "PASSA #10", "PASSA #11", "PASSA #12"]]
+        uniform_program(chip, program)
+        for column in range(m.COLS):
+            chip.contexts[column][2][0] |= 3 << 46
+        m.Loop(chip, m.LoopConfig(ii=3, latency=4)).run([(0, False), (0, False)])
+        self.assertEqual([chip.banks[0][0][0x20 + i] for i in range(6)],
+                         [0, 0, m.pack([1, 2, 3, 4]), 0, 0, m.pack([1, 2, 3, 4])])
+
     def test_pointer_steps_only_when_enabled(self):
         # bank B log: one word per valid iteration at consecutive addresses
         chip = m.Chip()
@@ -322,6 +335,18 @@ class PortTimingTest(unittest.TestCase):
     def test_loop_steps(self):
         accepted, _ = self.run_timing(lambda e: True, latency=22, credits=24, ii=3)
         self.assertEqual(accepted, list(range(0, 300, 3)))
+
+    def test_source_gaps_in_loop_mode(self):
+        # a beat offered gap + 1 edges after the last one waits for the next starting step
+        for ii in (1, 2, 3, 7, 64):
+            for gap in range(0, 3 * ii + 2):
+                timing = m.PortTiming(latency=24, credits=26, ii=ii)
+                taken = []
+                for edge in range(8 * ii + 40):
+                    offered = not taken or (len(taken) == 1 and edge >= taken[0] + gap + 1)
+                    if timing.edge(offered and len(taken) < 2, True)[0]:
+                        taken.append(edge)
+                self.assertEqual(taken[1] - taken[0], ii * (m.iterations_passed(gap, ii) + 1), (ii, gap))
 
 
 if __name__ == "__main__":

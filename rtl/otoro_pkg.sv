@@ -8,7 +8,7 @@ package otoro_pkg;
   localparam int PSUM_W = 32;
 
   // PE register file, set from the first synthesis (accepted 4 to 16)
-  localparam int RF_DEPTH = 8;
+  localparam int RF_DEPTH = 6;
 
   // MEMORIES
   localparam int BANK_WORDS = 256;

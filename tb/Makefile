@@ -4,7 +4,7 @@ ROOT := $(abspath ..)
 BUILD ?= $(ROOT)/build/bench
 THREADS ?= 4
 PERIOD_NS ?= 1.06667
-TESTS := workload tiles passes backpressure loop_filter loop_bank rst axil_rst axil load
+TESTS := workload tiles passes backpressure loop_filter loop_bank rst axil_rst axil load loop_random loop_short
 
 RTL := $(ROOT)/rtl/otoro_pkg.sv $(filter-out $(ROOT)/rtl/otoro_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 MODELS := $(addprefix $(ROOT)/rtl/models/,fakeram_256x64.sv fakeregfile_128x64.sv fakeram7_64x256.sv) $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.v

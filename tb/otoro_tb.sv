@@ -503,6 +503,10 @@ module otoro_tb;
       calm();
       u_monitor.stopped();
     end
+    // the credit rule must have been checked with every credit taken and an earlier pass's beat waiting
+    $display("back-pressure: %0d edges with the credits used up before a first-pass beat", u_monitor.full_open_edges);
+    if (u_monitor.full_open_edges == 0)
+      fail("back-pressure: the credits never ran out ahead of a beat of an earlier pass, the rule was not tested");
   endtask
 
   // RUN: LOOP FILTER
@@ -1025,14 +1029,6 @@ module otoro_tb;
     repeat (8) @(posedge clk);
     case (test)
       "workload": run_workload();
-      "tiles": begin
-        load_case("tiles");
-        run_all(0, segment_count() - 1);
-      end
-      "passes": begin
-        load_case("passes");
-        run_all(0, segment_count() - 1);
-      end
       "backpressure": run_backpressure();
       "loop_filter": run_loop_filter();
       "loop_bank": run_loop_bank();
@@ -1040,7 +1036,11 @@ module otoro_tb;
       "axil_rst": run_axil_rst();
       "axil": run_axil();
       "load": run_load_mode();
-      default: fail($sformatf("unknown test %s", test));
+      // every other run is its case table in order, and an unknown name finds no table and fails
+      default: begin
+        load_case(test);
+        run_all(0, segment_count() - 1);
+      end
     endcase
     edges(20);
     if (!failed) begin

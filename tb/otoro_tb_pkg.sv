@@ -2,8 +2,8 @@
 package otoro_tb_pkg;
 
   // TABLE SIZES
-  localparam int MAX_BEATS = 4096;
-  localparam int MAX_SEGMENTS = 64;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_SEGMENTS = 256;
   localparam int SEG_WORDS = 16;
 
   // SEGMENT FIELDS, as written by model/gen_cases.py
@@ -36,10 +36,12 @@ package otoro_tb_pkg;
   localparam int GAP_SHORT = 1;
   localparam int GAP_LONG = 2;
   localparam int GAP_BURST = 3;
+  localparam int GAP_TABLE = 4;          // each beat gives its own gap
   localparam int READY_ALWAYS = 0;
   localparam int READY_HALF = 1;
   localparam int READY_MOSTLY = 2;
   localparam int READY_STALLS = 3;
+  localparam int READY_PAUSES = 4;
 
   // STATUS BITS
   localparam logic [31:0] ST_BUSY = 32'h01;
@@ -53,8 +55,12 @@ package otoro_tb_pkg;
   localparam int STOP_WINDOW = 4;      // ENABLE = 0 write response to s_axis_tready low
   localparam int IRQ_WINDOW = 4;       // event to irq, two axil_clk cycles
 
+  // BEAT ENTRY: [63:0] tdata, [64] tlast, [79:72] cycles of tvalid low after the previous beat was taken
+  localparam int BEAT_LAST = 64;
+  localparam int BEAT_GAP = 72;
+
   // TABLES
-  logic [67:0] beats [MAX_BEATS];
+  logic [79:0] beats [MAX_BEATS];
   logic [131:0] expected [MAX_BEATS];
   logic [31:0] segments [1 + MAX_SEGMENTS * SEG_WORDS];
   string case_name = "";

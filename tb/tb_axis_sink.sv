@@ -36,6 +36,8 @@ module tb_axis_sink
         READY_MOSTLY: tready <= lfsr[6:4] != 0;
         // a stall of 1, 2 or 23 cycles
         READY_STALLS: tready <= !(position == 10 || position inside {[40:41]} || position inside {[60:82]});
+        // long stalls, so that the credits run out
+        READY_PAUSES: tready <= position >= 70;
         default: tready <= 1'b1;
       endcase
   end

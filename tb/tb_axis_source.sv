@@ -45,8 +45,9 @@ module tb_axis_source
     return value;
   endfunction
 
-  function automatic int next_gap(logic [31:0] value);
+  function automatic int next_gap(logic [31:0] value, int next_index);
     case (gap_mode)
+      GAP_TABLE: return int'(beats[next_index][BEAT_GAP +: 8]);
       GAP_SHORT: return value[1] ? 0 : int'(value[3:2]) + 1;
       GAP_LONG: return value[2:1] == 0 ? int'(value[7:4]) + 1 : 0;
       GAP_BURST: return value[4:0] == 0 ? 12 : 0;
@@ -66,7 +67,7 @@ module tb_axis_source
       accepted++;
       index <= index + 1;
       lfsr = step(lfsr);
-      gap_left = next_gap(lfsr);
+      gap_left = next_gap(lfsr, index + 1);
     end
     if (withdraw) begin
       tvalid <= 1'b0;
@@ -81,7 +82,7 @@ module tb_axis_source
       tlast <= noise[0];
     end else if ((taken ? index + 1 : index) < limit) begin
       tdata <= beats[taken ? index + 1 : index][63:0];
-      tlast <= beats[taken ? index + 1 : index][64];
+      tlast <= beats[taken ? index + 1 : index][BEAT_LAST];
       tvalid <= 1'b1;
     end else begin
       tvalid <= 1'b0;

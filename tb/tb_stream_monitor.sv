@@ -63,6 +63,8 @@ module tb_stream_monitor
   longint last_in;
   int outputs;
   int total_outputs;
+  int full_open_edges;    // matrix credits used up, next beat in an earlier pass, no beat taken at the last edge
+  bit taken_before;
 
   initial begin
     mode = MODE_NONE;
@@ -78,6 +80,8 @@ module tb_stream_monitor
     foreach (ready_history[i]) ready_history[i] = 1'b0;
     reset_edges = 0;
     total_outputs = 0;
+    full_open_edges = 0;
+    taken_before = 0;
     flush();
     clear_stats();
   end
@@ -166,6 +170,8 @@ module tb_stream_monitor
           end
         end
         PH_RUNNING: begin
+          if (mode == MODE_MATRIX && !last_pass() && !taken_before && accepted_last - out_before_last >= credits)
+            full_open_edges++;
           if (s_tready !== rule)
             fail($sformatf("edge %0d: s_axis_tready is %b, expected %b (%s, n=%0d, step offset %0d)", now,
                            s_tready, rule, where_credit(), n, mode == MODE_LOOP ? (now - t0) % ii : 0));
@@ -259,6 +265,7 @@ module tb_stream_monitor
       end
       out_before_last = out_total;
       out_total += int'(out_hs);
+      taken_before = in_hs;
     end
   end
 
