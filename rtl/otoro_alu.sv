@@ -1,4 +1,4 @@
-// Sixteen-bit ALU and result select of a PE, with its execute-stage select register.
+// Sixteen-bit ALU of a PE, with its execute-stage select register.
 module otoro_alu
   import otoro_pkg::*;
 (
@@ -7,12 +7,12 @@ module otoro_alu
   input  logic [1:0]         result_select,    // of the next step
   input  logic [LANE_W-1:0]  operand_a,
   input  logic [LANE_W-1:0]  operand_b,
-  input  logic [PSUM_W-1:0]  product,
-  output logic [LANE_W-1:0]  result
+  output logic [LANE_W-1:0]  result            // 0 when the step selects product bits
 );
 
   localparam logic [LANE_W-1:0] MOST_POSITIVE = {1'b0, {(LANE_W-1){1'b1}}};
   localparam logic [LANE_W-1:0] MOST_NEGATIVE = {1'b1, {(LANE_W-1){1'b0}}};
+  localparam int SIGN = LANE_W - 1;
 
   // RESULT TERMS
   typedef enum int {
@@ -32,40 +32,32 @@ module otoro_alu
     TERM_MAX,
     TERM_ABSOLUTE,
     TERM_LESS,
-    TERM_PRODUCT_LOW,
-    TERM_PRODUCT_Q15,
-    TERM_PRODUCT_HIGH,
     TERMS
   } term_e;
 
   function automatic logic [TERMS-1:0] decode(input logic [3:0] op, input logic [1:0] select);
     logic [TERMS-1:0] term;
     term = '0;
-    case (select)
-      RSEL_LOW:  term[TERM_PRODUCT_LOW] = 1'b1;
-      RSEL_Q15:  term[TERM_PRODUCT_Q15] = 1'b1;
-      RSEL_HIGH: term[TERM_PRODUCT_HIGH] = 1'b1;
-      default: begin
-        case (op)
-          OP_PASSA: term[TERM_PASS_A] = 1'b1;
-          OP_ADD:   term[TERM_PLUS] = 1'b1;
-          OP_SUB:   term[TERM_MINUS] = 1'b1;
-          OP_AND:   term[TERM_AND] = 1'b1;
-          OP_OR:    term[TERM_OR] = 1'b1;
-          OP_XOR:   term[TERM_XOR] = 1'b1;
-          OP_SHL:   term[TERM_SHIFT_LEFT] = 1'b1;
-          OP_SHRA:  term[TERM_SHIFT_ARITHMETIC] = 1'b1;
-          OP_SHRL:  term[TERM_SHIFT_LOGICAL] = 1'b1;
-          OP_MIN:   term[TERM_MIN] = 1'b1;
-          OP_MAX:   term[TERM_MAX] = 1'b1;
-          OP_ADDS:  term[TERM_SATURATED_PLUS] = 1'b1;
-          OP_SUBS:  term[TERM_SATURATED_MINUS] = 1'b1;
-          OP_ABS:   term[TERM_ABSOLUTE] = 1'b1;
-          OP_SLT:   term[TERM_LESS] = 1'b1;
-          default:  term[TERM_PASS_B] = 1'b1;
-        endcase
-      end
-    endcase
+    if (select == RSEL_ALU) begin
+      case (op)
+        OP_PASSA: term[TERM_PASS_A] = 1'b1;
+        OP_ADD:   term[TERM_PLUS] = 1'b1;
+        OP_SUB:   term[TERM_MINUS] = 1'b1;
+        OP_AND:   term[TERM_AND] = 1'b1;
+        OP_OR:    term[TERM_OR] = 1'b1;
+        OP_XOR:   term[TERM_XOR] = 1'b1;
+        OP_SHL:   term[TERM_SHIFT_LEFT] = 1'b1;
+        OP_SHRA:  term[TERM_SHIFT_ARITHMETIC] = 1'b1;
+        OP_SHRL:  term[TERM_SHIFT_LOGICAL] = 1'b1;
+        OP_MIN:   term[TERM_MIN] = 1'b1;
+        OP_MAX:   term[TERM_MAX] = 1'b1;
+        OP_ADDS:  term[TERM_SATURATED_PLUS] = 1'b1;
+        OP_SUBS:  term[TERM_SATURATED_MINUS] = 1'b1;
+        OP_ABS:   term[TERM_ABSOLUTE] = 1'b1;
+        OP_SLT:   term[TERM_LESS] = 1'b1;
+        default:  term[TERM_PASS_B] = 1'b1;
+      endcase
+    end
     return term;
   endfunction
 
@@ -82,39 +74,64 @@ module otoro_alu
   end
 
   // ADD AND SUBTRACT
-  // Both are formed, so that no select stands between operand b and the adders.
+  // Both are formed, so that no select stands between operand b and the
+  // adders. Their Kogge-Stone carries are written out here rather than taken
+  // from adder instances: synthesis maps each module on its own, and only
+  // inside this one does it see that the sums arrive late and put the result
+  // select behind them.
+  function automatic logic [LANE_W-1:0] carries(
+    input logic [LANE_W-1:0] in_a,
+    input logic [LANE_W-1:0] in_b,
+    input logic              carry_in
+  );
+    logic [LANE_W-1:0] carry_generate;
+    logic [LANE_W-1:0] carry_propagate;
+    carry_generate = in_a & in_b;
+    carry_propagate = in_a ^ in_b;
+    carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
+    for (int level = 0; level < $clog2(LANE_W); level++) begin
+      for (int bit_index = LANE_W - 1; bit_index >= (1 << level); bit_index--) begin
+        carry_generate[bit_index] = carry_generate[bit_index] | (carry_propagate[bit_index] & carry_generate[bit_index - (1 << level)]);
+        carry_propagate[bit_index] = carry_propagate[bit_index] & carry_propagate[bit_index - (1 << level)];
+      end
+    end
+    return carry_generate;
+  endfunction
+
   logic [LANE_W-1:0] plus;
   logic [LANE_W-1:0] plus_carry;
-  logic plus_overflow;
   logic [LANE_W-1:0] minus;
   logic [LANE_W-1:0] minus_carry;
+
+  assign plus_carry = carries(operand_a, operand_b, 1'b0);
+  assign minus_carry = carries(operand_a, ~operand_b, 1'b1);
+  assign plus = operand_a ^ operand_b ^ {plus_carry[LANE_W-2:0], 1'b0};
+  assign minus = operand_a ^ ~operand_b ^ {minus_carry[LANE_W-2:0], 1'b1};
+
+  // SATURATION
+  // Overflow needs only the carry into the sign bit. When the two addends
+  // (a and b, or a and ~b) have equal signs, the sum overflows if that carry
+  // differs from their sign, so the carry out of the sign bit is not waited
+  // for. Both saturated results are formed beside the plain ones, and the last
+  // select picks among them.
+  logic plus_overflow;
   logic minus_overflow;
+  logic [LANE_W-1:0] limit;
+  logic [LANE_W-1:0] plus_saturated;
+  logic [LANE_W-1:0] minus_saturated;
 
-  otoro_prefix_adder #(.WIDTH(LANE_W)) adder (
-    .in_a      (operand_a),
-    .in_b      (operand_b),
-    .carry_in  (1'b0),
-    .sum       (plus),
-    .carry_out (plus_carry)
-  );
-
-  otoro_prefix_adder #(.WIDTH(LANE_W)) subtractor (
-    .in_a      (operand_a),
-    .in_b      (~operand_b),
-    .carry_in  (1'b1),
-    .sum       (minus),
-    .carry_out (minus_carry)
-  );
-
-  assign plus_overflow = plus_carry[LANE_W-1] ^ plus_carry[LANE_W-2];
-  assign minus_overflow = minus_carry[LANE_W-1] ^ minus_carry[LANE_W-2];
+  assign plus_overflow = (operand_a[SIGN] == operand_b[SIGN]) && (plus_carry[SIGN-1] != operand_a[SIGN]);
+  assign minus_overflow = (operand_a[SIGN] != operand_b[SIGN]) && (minus_carry[SIGN-1] != operand_a[SIGN]);
+  assign limit = operand_a[SIGN] ? MOST_NEGATIVE : MOST_POSITIVE;
+  assign plus_saturated = plus_overflow ? limit : plus;
+  assign minus_saturated = minus_overflow ? limit : minus;
 
   // SIGNED COMPARE
   // a < b is the sign of a - b corrected for overflow, which reduces to the
   // carry out of the subtractor and the two sign bits.
   logic less;
 
-  assign less = operand_a[LANE_W-1] ^ ~operand_b[LANE_W-1] ^ minus_carry[LANE_W-1];
+  assign less = operand_a[SIGN] ^ ~operand_b[SIGN] ^ minus_carry[SIGN];
 
   // ABSOLUTE VALUE
   logic [LANE_W-1:0] negated;
@@ -129,7 +146,7 @@ module otoro_alu
     end
   end
 
-  assign absolute = !operand_a[LANE_W-1] ? operand_a : (operand_a == MOST_NEGATIVE) ? MOST_POSITIVE : negated;
+  assign absolute = !operand_a[SIGN] ? operand_a : (operand_a == MOST_NEGATIVE) ? MOST_POSITIVE : negated;
 
   // SHIFTS
   // One right shifter serves all three shifts, the left shift on the operand
@@ -144,37 +161,30 @@ module otoro_alu
   logic [LANE_W:0] shifted;
 
   assign shift_in = term[TERM_SHIFT_LEFT] ? reverse(operand_a) : operand_a;
-  assign shift_fill = term[TERM_SHIFT_ARITHMETIC] && operand_a[LANE_W-1];
+  assign shift_fill = term[TERM_SHIFT_ARITHMETIC] && operand_a[SIGN];
   assign shifted = $signed({shift_fill, shift_in}) >>> operand_b[3:0];
 
   // RESULT
-  logic pick_a;
-  logic pick_b;
-  logic pick_plus;
-  logic pick_minus;
-  logic pick_limit;
+  // Terms that wait for no carry are gathered first.
+  logic [LANE_W-1:0] settled;
 
-  assign pick_a = term[TERM_PASS_A] || (term[TERM_MIN] && less) || (term[TERM_MAX] && !less);
-  assign pick_b = term[TERM_PASS_B] || (term[TERM_MIN] && !less) || (term[TERM_MAX] && less);
-  assign pick_plus = term[TERM_PLUS] || (term[TERM_SATURATED_PLUS] && !plus_overflow);
-  assign pick_minus = term[TERM_MINUS] || (term[TERM_SATURATED_MINUS] && !minus_overflow);
-  assign pick_limit = (term[TERM_SATURATED_PLUS] && plus_overflow) || (term[TERM_SATURATED_MINUS] && minus_overflow);
+  assign settled = gated(term[TERM_PASS_A], operand_a)
+                 | gated(term[TERM_PASS_B], operand_b)
+                 | gated(term[TERM_AND], operand_a & operand_b)
+                 | gated(term[TERM_OR], operand_a | operand_b)
+                 | gated(term[TERM_XOR], operand_a ^ operand_b)
+                 | gated(term[TERM_SHIFT_LEFT], reverse(shifted[LANE_W-1:0]))
+                 | gated(term[TERM_SHIFT_ARITHMETIC] || term[TERM_SHIFT_LOGICAL], shifted[LANE_W-1:0])
+                 | gated(term[TERM_ABSOLUTE], absolute);
 
-  assign result = gated(pick_a, operand_a)
-                | gated(pick_b, operand_b)
-                | gated(term[TERM_AND], operand_a & operand_b)
-                | gated(term[TERM_OR], operand_a | operand_b)
-                | gated(term[TERM_XOR], operand_a ^ operand_b)
-                | gated(term[TERM_SHIFT_LEFT], reverse(shifted[LANE_W-1:0]))
-                | gated(term[TERM_SHIFT_ARITHMETIC] || term[TERM_SHIFT_LOGICAL], shifted[LANE_W-1:0])
-                | gated(pick_plus, plus)
-                | gated(pick_minus, minus)
-                | gated(pick_limit, operand_a[LANE_W-1] ? MOST_NEGATIVE : MOST_POSITIVE)
-                | gated(term[TERM_ABSOLUTE], absolute)
-                | gated(term[TERM_LESS], LANE_W'(less))
-                | gated(term[TERM_PRODUCT_LOW], product[LANE_W-1:0])
-                | gated(term[TERM_PRODUCT_Q15], product[2*LANE_W-2:LANE_W-1])
-                | gated(term[TERM_PRODUCT_HIGH], product[2*LANE_W-1:LANE_W]);
+  assign result = settled
+                | gated(term[TERM_PLUS], plus)
+                | gated(term[TERM_MINUS], minus)
+                | gated(term[TERM_SATURATED_PLUS], plus_saturated)
+                | gated(term[TERM_SATURATED_MINUS], minus_saturated)
+                | gated(term[TERM_MIN], less ? operand_a : operand_b)
+                | gated(term[TERM_MAX], less ? operand_b : operand_a)
+                | gated(term[TERM_LESS], LANE_W'(less));
 
   logic unused_shifted;
   assign unused_shifted = shifted[LANE_W];

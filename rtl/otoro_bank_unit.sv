@@ -106,7 +106,6 @@ module otoro_bank_unit
     end
   end
 
-  // The weight fetch is tested first because it arrives late from the west port.
   always_ff @(posedge clk) begin
     if (fetch_request)
       memory_address <= fetch_address;

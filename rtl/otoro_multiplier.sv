@@ -4,10 +4,11 @@ module otoro_multiplier
 (
   input  logic               clk,
   input  logic               psum_clear,
+  input  logic [1:0]         result_select,    // of the next step
   input  logic [LANE_W-1:0]  factor_a,
   input  logic [LANE_W-1:0]  factor_b,
   input  logic [PSUM_W-1:0]  psum_north,
-  output logic [PSUM_W-1:0]  product,
+  output logic [LANE_W-1:0]  product_result,   // product bits picked by RSEL, 0 for the ALU
   output logic [PSUM_W-1:0]  psum
 );
 
@@ -35,6 +36,7 @@ module otoro_multiplier
   // The loop-mode product has an adder of its own, so the result path to the
   // ports does not pass the 3:2 with the partial sum from the north.
   logic [PSUM_W-1:0] total;
+  logic [PSUM_W-1:0] product;
   logic [PSUM_W-1:0] unused_total_carry;
   logic [PSUM_W-1:0] unused_product_carry;
 
@@ -58,6 +60,24 @@ module otoro_multiplier
     .sum       (product),
     .carry_out (unused_product_carry)
   );
+
+  // PRODUCT BITS OF THE RESULT
+  // RSEL is registered here one step ahead, as the ALU registers its terms, so
+  // a single AND-OR level follows the product adder. The PE ORs the outcome
+  // with the ALU result.
+  logic pick_low;
+  logic pick_q15;
+  logic pick_high;
+
+  always_ff @(posedge clk) begin
+    pick_low <= result_select == RSEL_LOW;
+    pick_q15 <= result_select == RSEL_Q15;
+    pick_high <= result_select == RSEL_HIGH;
+  end
+
+  assign product_result = ({LANE_W{pick_low}} & product[LANE_W-1:0])
+                        | ({LANE_W{pick_q15}} & product[2*LANE_W-2:LANE_W-1])
+                        | ({LANE_W{pick_high}} & product[2*LANE_W-1:LANE_W]);
 
   // In loop mode the register stays 0, so the PE below sees no partial sum.
   always_ff @(posedge clk) begin

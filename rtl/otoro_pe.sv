@@ -5,7 +5,7 @@ module otoro_pe
   input  logic                clk,
   input  logic                rst,
   input  logic                test_mode,
-  input  logic                cfg_loop,
+  input  logic                cfg_loop,         // the slice port, registered here
 
   // WEST LINK
   input  logic [LANE_W-1:0]   west_act,
@@ -51,11 +51,22 @@ module otoro_pe
   logic take_west_a;
   logic execute_write_enable;
   logic [3:0] execute_write_register;
-  logic [PSUM_W-1:0] product;
+  logic [LANE_W-1:0] alu_result;
+  logic [LANE_W-1:0] product_result;
 
   function automatic logic [LANE_W-1:0] pick(input logic select, input logic [LANE_W-1:0] value);
     return {LANE_W{select}} & value;
   endfunction
+
+  // MODE REGISTER
+  // Each PE keeps its own copy of the slice's mode register, so that the
+  // operand, weight and psum selects of one PE hang on a flop of their own
+  // rather than on one buffer tree across the column.
+  logic loop_mode;
+
+  always_ff @(posedge clk) begin
+    loop_mode <= cfg_loop;
+  end
 
   // LINK REGISTERS
   always_ff @(posedge clk) begin
@@ -72,7 +83,7 @@ module otoro_pe
   // OPERAND ROUTING
   // In matrix mode operand a is the activation register and takes the west
   // link in every cycle, bubbles included, so that no port bit selects it.
-  assign take_west_a = source_a[SRC_W] || !cfg_loop;
+  assign take_west_a = source_a[SRC_W] || !loop_mode;
 
   always_ff @(posedge clk) begin
     operand_a <= pick(source_a[SRC_N], north_result)
@@ -103,7 +114,7 @@ module otoro_pe
     if (rst)
       weight_take <= 1'b0;
     else
-      weight_take <= !cfg_loop && west_valid && west_tag[T_TILE];
+      weight_take <= !loop_mode && west_valid && west_tag[T_TILE];
   end
 
   always_ff @(posedge clk) begin
@@ -127,13 +138,14 @@ module otoro_pe
 
   // The product is stage 2 of the multiplier, so it belongs to the operands of the previous step.
   otoro_multiplier multiplier (
-    .clk        (clk),
-    .psum_clear (cfg_loop),
-    .factor_a   (operand_a),
-    .factor_b   (cfg_loop ? operand_b : weight_factor),
-    .psum_north (psum_north),
-    .product    (product),
-    .psum       (psum)
+    .clk            (clk),
+    .psum_clear     (loop_mode),
+    .result_select  (result_select),
+    .factor_a       (operand_a),
+    .factor_b       (loop_mode ? operand_b : weight_factor),
+    .psum_north     (psum_north),
+    .product_result (product_result),
+    .psum           (psum)
   );
 
   otoro_alu alu (
@@ -142,9 +154,14 @@ module otoro_pe
     .result_select (result_select),
     .operand_a     (operand_a),
     .operand_b     (operand_b),
-    .product       (product),
-    .result        (result)
+    .result        (alu_result)
   );
+
+  // RESULT
+  // The ALU gives 0 when RSEL picks product bits, and the multiplier gives 0
+  // when it does not. The OR is kept in this module, where synthesis maps it
+  // as the last gate behind both.
+  assign result = alu_result | product_result;
 
   // REGISTER FILE
   otoro_register_file register_file (

@@ -44,11 +44,13 @@ module otoro_slice
   output logic [PSUM_W-1:0]          result_data
 );
 
-  // MODE REGISTER
+  // CONFIGURATION REGISTERS
   logic loop_mode;
+  logic weight_bank;
 
   always_ff @(posedge clk) begin
     loop_mode <= cfg_loop;
+    weight_bank <= cfg_weight_bank;
   end
 
   // ROW SIGNALS
@@ -143,8 +145,14 @@ module otoro_slice
   logic [ROWS-1:0][LANE_W-1:0] bank_a_register;
   logic [ROWS-1:0][LANE_W-1:0] bank_b_register;
 
-  assign fetch_request = !loop_mode && west_lane_tag[0][T_WREQ];
-  assign fetch_address = west_lane_tag[0][T_WADDR +: BANK_AW];
+  // Requests are taken from the row 0 link register, a cycle after the port,
+  // so the bank address does not wait for the west hop. A request at the port
+  // in cycle x is read from the bank at the edge ending x + 2, and its word
+  // enters the queue at the edge ending x + 3. A first vector at the port in
+  // cycle x + 3 uses that word in cycle x + 4, so PREFETCH_LEAD is met with no
+  // cycle to spare.
+  assign fetch_request = !loop_mode && link_tag[0][T_WREQ];
+  assign fetch_address = link_tag[0][T_WADDR +: BANK_AW];
 
   otoro_bank_unit bank_a (
     .clk           (clk),
@@ -159,7 +167,7 @@ module otoro_slice
     .increment     (bank_increment[0]),
     .write_request (bank_write[0]),
     .results       (result),
-    .fetch_request (fetch_request && !cfg_weight_bank),
+    .fetch_request (fetch_request && !weight_bank),
     .fetch_address (fetch_address),
     .memory_data   (bank_a_data),
     .read_register (bank_a_register)
@@ -178,7 +186,7 @@ module otoro_slice
     .increment     (bank_increment[1]),
     .write_request (bank_write[1]),
     .results       (result),
-    .fetch_request (fetch_request && cfg_weight_bank),
+    .fetch_request (fetch_request && weight_bank),
     .fetch_address (fetch_address),
     .memory_data   (bank_b_data),
     .read_register (bank_b_register)
@@ -190,7 +198,7 @@ module otoro_slice
     .clk             (clk),
     .rst             (rst),
     .flush           (loop_start),
-    .cfg_weight_bank (cfg_weight_bank),
+    .cfg_weight_bank (weight_bank),
     .fetch_request   (fetch_request),
     .bank_a_data     (bank_a_data),
     .bank_b_data     (bank_b_data),
@@ -204,7 +212,7 @@ module otoro_slice
       .clk            (clk),
       .rst            (rst),
       .test_mode      (test_mode),
-      .cfg_loop       (loop_mode),
+      .cfg_loop       (cfg_loop),
       .west_act       (west_lane[row]),
       .west_valid     (west_valid_in[row]),
       .west_tag       (west_lane_tag[row]),

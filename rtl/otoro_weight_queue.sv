@@ -25,7 +25,9 @@ module otoro_weight_queue
 
   // QUEUE
   // A flush drops the words already read and the reads in flight, but keeps
-  // a request that arrives in the same cycle.
+  // a request that reaches the slice port in the same cycle. The request comes
+  // from the row 0 link register, a cycle after the port, so one that stands
+  // here during the flush is from the cycle before it and is dropped as well.
   assign fetched = cfg_weight_bank ? bank_b_data : bank_a_data;
   assign head = queue[read_pointer];
 
@@ -34,7 +36,7 @@ module otoro_weight_queue
       fetch_issued <= 1'b0;
       fetch_landing <= 1'b0;
     end else begin
-      fetch_issued <= fetch_request;
+      fetch_issued <= fetch_request && !flush;
       fetch_landing <= fetch_issued && !flush;
     end
   end
