@@ -1,5 +1,7 @@
 import argparse
+import bisect
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -13,10 +15,11 @@ PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP"}
 
 # every key a target table may hold; any other is a miss, so that no target goes unchecked
 SCHEMA = {
-    "outline": {"height", "settings"},
-    "utilization": {"target_pct", "tolerance_pct"},
+    "outline": {"height", "narrowed_pct", "settings"},
+    "utilization": {"target_pct", "cells_um2", "tolerance_pct"},
     "layers": {"top_signal", "top_supply", "supply_pins"},
-    "macros": {"order", "edge", "pins_face", "halo_x", "halo_y"},
+    "supply": {"power", "ground"},
+    "macros": {"order", "edge", "pins_face", "halo_x", "halo_y", "orient", "row"},
     "pins": {"ports", "side", "layer", "clear_of_north_pct"},
     "centered": {"port", "within"},
     "straight": {"rows", "pairs"},
@@ -76,7 +79,7 @@ def read_settings(path):
 
 
 class Block:
-    def __init__(self, path):
+    def __init__(self, path, legal):
         if not os.path.isfile(path):
             raise FileNotFoundError(path)
         self.db = odb.dbDatabase.create()
@@ -85,6 +88,7 @@ class Block:
         if chip is None or chip.getBlock() is None:
             raise ValueError(f"{path} holds no block")
         self.block = chip.getBlock()
+        self.legal = legal
         self.tech = self.db.getTech()
         self.dbu = self.block.getDbUnitsPerMicron()
         self.die = self.block.getDieArea()
@@ -111,11 +115,11 @@ class Block:
     def pin_boxes(self, bterm):
         return [(box.getTechLayer().getName(), self.box(box)) for pin in bterm.getBPins() for box in pin.getBoxes()]
 
-    def supply_shapes(self):
-        """Supply wires and vias as (top layer name, bottom layer name, box)."""
+    def supply_shapes(self, net_name=None):
+        """Supply wires and vias as (top layer name, bottom layer name, box), of one net or all."""
         shapes = []
         for net in self.block.getNets():
-            if net.getSigType() not in ("POWER", "GROUND"):
+            if net.getSigType() not in ("POWER", "GROUND") or net_name not in (None, net.getName()):
                 continue
             for swire in net.getSWires():
                 for box in swire.getWires():
@@ -130,6 +134,10 @@ class Block:
 
 def overlaps(a, b):
     return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
+
+
+def touches(a, b):
+    return a[0] <= b[2] + TOLERANCE and b[0] <= a[2] + TOLERANCE and a[1] <= b[3] + TOLERANCE and b[1] <= a[3] + TOLERANCE
 
 
 def bloat(box, x, y):
@@ -152,8 +160,11 @@ def check_outline(design, targets, settings):
     die = design.box(design.die)
     core = design.box(design.core)
     height = die[3] - die[1]
-    want = targets["outline"]["height"]
-    report(abs(height - want) <= TOLERANCE, "outline height", f"{height:.3f} um, target {want:.3f} um")
+    if "height" in targets["outline"]:
+        want = targets["outline"]["height"]
+        report(abs(height - want) <= TOLERANCE, "outline height", f"{height:.3f} um, target {want:.3f} um")
+    elif "row" not in targets.get("macros", {}):
+        raise ValueError("the outline needs a height, or a macro row to take it from")
     if targets["outline"].get("settings", False):
         for key, box in (("DIE_AREA", die), ("CORE_AREA", core)):
             given = tuple(float(v) for v in settings[key].split())
@@ -173,10 +184,21 @@ def check_utilization(design, targets, settings):
     core = design.box(design.core)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     value = 100.0 * area / core_area
-    want = targets["utilization"]["target_pct"]
-    tolerance = targets["utilization"]["tolerance_pct"]
+    spec = targets["utilization"]
+    if ("target_pct" in spec) == ("cells_um2" in spec):
+        raise ValueError("utilization needs exactly one of target_pct and cells_um2")
+    if "cells_um2" in spec:
+        # the macros as the database has them, from their views, and the planned standard cells
+        macro_area = sum(design.um(m.getMaster().getWidth()) * design.um(m.getMaster().getHeight())
+                         for m in design.macros)
+        want = round(100.0 * (macro_area + spec["cells_um2"]) / core_area, 2)
+        basis = f"macros {macro_area:.0f} um2 and cells {spec['cells_um2']} um2, "
+    else:
+        want = spec["target_pct"]
+        basis = ""
+    tolerance = spec["tolerance_pct"]
     report(abs(value - want) <= tolerance, "utilization",
-           f"{value:.2f}% ({area:.0f} of {core_area:.0f} um2), target {want}% +- {tolerance}")
+           f"{value:.2f}% ({area:.0f} of {core_area:.0f} um2), target {basis}{want}% +- {tolerance}")
 
 
 @check("macros")
@@ -191,6 +213,56 @@ def check_macros(design, targets, settings):
     ranked = sorted(design.macros, key=lambda inst: -design.box(inst.getBBox())[3])
     sequence = [inst.getMaster().getName() for inst in ranked]
     report(sequence == spec["order"], "macro order north to south", ", ".join(sequence))
+
+    grid = design.tech.getManufacturingGrid() if design.tech.hasManufacturingGrid() else 1
+    for inst in ranked:
+        name = f"{inst.getName()} ({inst.getMaster().getName()})"
+        box = design.box(inst.getBBox())
+        x, y = inst.getLocation()
+        report(box[0] >= die[0] - TOLERANCE and box[1] >= die[1] - TOLERANCE and box[2] <= die[2] + TOLERANCE
+               and box[3] <= die[3] + TOLERANCE, f"macro {name} inside die",
+               f"{box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}")
+        report(x % grid == 0 and y % grid == 0, f"macro {name} on the manufacturing grid",
+               f"origin ({x}, {y}) dbu, grid {grid}")
+        if "orient" in spec:
+            report(inst.getOrient() in spec["orient"], f"macro {name} orientation",
+                   f"{inst.getOrient()}, allowed {', '.join(spec['orient'])}")
+
+    # A row of equal blocks west to east. Its place and pitch and the die's outline follow from
+    # the block's own size in the database and the planned bands: x on the grid of the blocks'
+    # vertical pins, y on the top's rows. A narrowed revision gives away a strip at the north.
+    if "row" in spec:
+        row = spec["row"]
+
+        def up(value, step):
+            return step * math.ceil(round(value / step, 6))
+
+        blocks = sorted(design.macros, key=lambda inst: inst.getBBox().xMin())
+        sizes = {(design.um(inst.getMaster().getWidth()), design.um(inst.getMaster().getHeight())) for inst in blocks}
+        if len(sizes) != 1:
+            raise ValueError(f"the row holds blocks of {len(sizes)} sizes")
+        width, height = sizes.pop()
+        start = up(row["west"], row["grid"])
+        bottom = up(row["south"], row["row_grid"])
+        pitch = up(width + row["channel"], row["grid"])
+        misplaced = []
+        for column, inst in enumerate(blocks):
+            box = design.box(inst.getBBox())
+            if abs(box[0] - (start + column * pitch)) > TOLERANCE or abs(box[1] - bottom) > TOLERANCE:
+                misplaced.append(f"{inst.getName()} at ({box[0]:.3f}, {box[1]:.3f})")
+        report(not misplaced, "macro row positions",
+               f"{len(blocks)} blocks of {width:.3f} x {height:.3f} um from ({start:.3f}, {bottom:.3f}) at pitch {pitch:.3f}"
+               + (": " + ", ".join(misplaced[:4]) if misplaced else ""))
+        die_width = up(start + (len(blocks) - 1) * pitch + width + row["east"], row["grid"])
+        report(abs((die[2] - die[0]) - die_width) <= TOLERANCE, "outline width from the row",
+               f"{die[2] - die[0]:.3f} um, target {die_width:.3f} um")
+        die_height = up(bottom + height + row["north"], row["row_grid"])
+        narrowed = targets["outline"].get("narrowed_pct", 0.0)
+        if narrowed:
+            die_height -= up(narrowed / 100.0 * die_height, row["row_grid"])
+        report(abs((die[3] - die[1]) - die_height) <= TOLERANCE, "outline height from the row",
+               f"{die[3] - die[1]:.3f} um, target {die_height:.3f} um"
+               + (f" with {narrowed}% given away" if narrowed else ""))
 
     edge_index = {"west": 0, "south": 1, "east": 2, "north": 3}
     for inst in ranked:
@@ -229,8 +301,13 @@ def check_macros(design, targets, settings):
         rows = [row for row in design.block.getRows() if overlaps(design.box(row.getBBox()), keep_out)]
         cells = [cell.getName() for cell in design.cells
                  if cell.isPlaced() and overlaps(design.box(cell.getBBox()), keep_out)]
-        report(not rows and not cells, f"macro {inst.getName()} halo {halo_x} x {halo_y}",
-               f"{len(rows)} rows and {len(cells)} cells inside{': ' + ', '.join(cells[:5]) if cells else ''}")
+        if design.legal:
+            report(not rows and not cells, f"macro {inst.getName()} halo {halo_x} x {halo_y}",
+                   f"{len(rows)} rows and {len(cells)} cells inside{': ' + ', '.join(cells[:5]) if cells else ''}")
+        else:
+            # Global placement may still overlap a halo, which has no rows, so legalization clears it.
+            report(not rows, f"macro {inst.getName()} halo {halo_x} x {halo_y}", f"{len(rows)} rows inside")
+            print(f"NOTE macro {inst.getName()} halo: {len(cells)} cells inside, judged only after legalization")
     for key, value in (("MACRO_ROWS_HALO_X", halo_x), ("MACRO_ROWS_HALO_Y", halo_y)):
         report(float(settings[key]) >= value - TOLERANCE, f"macro halo setting {key}", f"{settings[key]}, target {value}")
 
@@ -366,6 +443,63 @@ def check_layers(design, targets, settings):
     report(set(supply_pins) == {spec["supply_pins"]}, "layers supply pins", f"{dict(supply_pins)}")
 
 
+@check("supply")
+def check_supply(design, targets, settings):
+    spec = targets["supply"]
+    nets = {}
+    for kind, sig_type in (("power", "POWER"), ("ground", "GROUND")):
+        net = design.block.findNet(spec[kind])
+        good = net is not None and net.getSigType() == sig_type
+        report(good, f"supply net {spec[kind]}", f"{net.getSigType() if net else 'missing'}, target {sig_type}")
+        if not good:
+            continue
+        nets[sig_type] = net
+        pins = [b for b in net.getBTerms() if design.pin_boxes(b)]
+        report(bool(pins), f"supply net {spec[kind]} pins", f"{len(pins)} placed block pins")
+
+    # every supply pin of every instance on the net of its kind
+    open_pins = []
+    for inst in design.insts:
+        for iterm in inst.getITerms():
+            sig_type = iterm.getSigType()
+            if sig_type not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or sig_type not in nets or net.getName() != nets[sig_type].getName():
+                open_pins.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report(not open_pins, "supply pins connected", f"{len(open_pins)} instance supply pins off their net"
+           + (": " + ", ".join(open_pins[:5]) if open_pins else ""))
+
+    # every supply pin shape of every macro reached by a via of its own net on the pin's layer
+    vias = defaultdict(list)
+    for net in nets.values():
+        for top, bottom, box in design.supply_shapes(net.getName()):
+            if top != bottom:
+                vias[net.getName(), top].append(box)
+                vias[net.getName(), bottom].append(box)
+    # A shape that only touches a reached shape of its own pin, such as the stub that ends a strap
+    # at the block's edge, is reached through it.
+    for inst in design.macros:
+        unreached = []
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND") or iterm.getNet() is None:
+                continue
+            shapes = [(layer.getName(), design.box(rect)) for layer, rect in iterm.getGeometries()]
+            reached = [any(overlaps(pin, box) for box in vias[iterm.getNet().getName(), layer])
+                       for layer, pin in shapes]
+            grown = True
+            while grown:
+                grown = False
+                for i, (layer, pin) in enumerate(shapes):
+                    if not reached[i] and any(reached[j] and shapes[j][0] == layer and touches(pin, shapes[j][1])
+                                              for j in range(len(shapes))):
+                        reached[i] = grown = True
+            unreached += [f"{iterm.getMTerm().getName()} on {layer} at {pin[0]:.3f} {pin[1]:.3f}"
+                          for (layer, pin), hit in zip(shapes, reached) if not hit]
+        report(not unreached, f"supply vias on macro {inst.getName()}",
+               f"{len(unreached)} supply pin shapes without a via" + (": " + ", ".join(unreached[:3]) if unreached else ""))
+
+
 @check("scan")
 def check_scan(design, targets, settings):
     spec = targets["scan"]
@@ -391,16 +525,34 @@ def check_taps(design, targets, settings):
         if matches(inst.getMaster().getName(), spec["masters"]):
             box = design.box(inst.getBBox())
             taps[round(box[1], 3)].append((box[0] + box[2]) / 2)
+    # A legal cell sits on its row. Before legalization a cell is judged in the row that holds its
+    # centre, and one whose centre lies in no row (in a halo or over a macro) waits for legalization.
+    segments = defaultdict(list)
+    for row in design.block.getRows():
+        box = design.box(row.getBBox())
+        segments[round(box[1], 3)].append((box[0], box[2]))
+    bottoms = sorted(segments)
     far = []
+    waiting = 0
     for inst in design.cells:
         master = inst.getMaster()
         if matches(master.getName(), spec["masters"]) or master.getType() in PHYSICAL_TYPES or not inst.isPlaced():
             continue
         box = design.box(inst.getBBox())
         middle = (box[0] + box[2]) / 2
-        row = taps.get(round(box[1], 3), [])
+        if design.legal:
+            bottom = round(box[1], 3)
+        else:
+            index = bisect.bisect_right(bottoms, (box[1] + box[3]) / 2) - 1
+            bottom = bottoms[index] if index >= 0 else None
+            if bottom is None or not any(low <= middle <= high for low, high in segments[bottom]):
+                waiting += 1
+                continue
+        row = taps.get(bottom, [])
         if not row or min(abs(middle - x) for x in row) > spec["distance"]:
             far.append(inst.getName())
+    if not design.legal:
+        print(f"NOTE taps: {waiting} cells outside every row, judged only after legalization")
     untapped = [r.getName() for r in design.block.getRows() if not taps.get(round(design.box(r.getBBox())[1], 3))]
     report(bool(taps) and not far, f"taps within {spec['distance']} um",
            f"{sum(len(v) for v in taps.values())} taps, {len(far)} cells too far"
@@ -424,6 +576,8 @@ def main():
     parser.add_argument("--db", required=True, help="placed database")
     parser.add_argument("--settings", required=True, help="the flow's 'make print-VAR' output")
     parser.add_argument("--targets", help="target table in place of the level's own")
+    parser.add_argument("--stage", choices=("placed", "global"), default="placed",
+                        help="global: a global placement, whose cells are not legalized yet")
     args = parser.parse_args()
     targets_path = args.targets or os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                 "floorplan_targets", f"{args.level}.toml")
@@ -431,15 +585,16 @@ def main():
         with open(targets_path, "rb") as text:
             targets = tomllib.load(text)
         settings = read_settings(args.settings)
-        design = Block(args.db)
+        design = Block(args.db, legal=args.stage == "placed")
     except Exception as error:  # noqa: BLE001
         print(f"FAIL inputs: {type(error).__name__}: {error}")
         print("0 passed, 1 failed")
         sys.exit(1)
 
-    print(f"{args.level}: {args.db}")
+    print(f"{args.level}: {args.db}, {args.stage}")
     check_schema(targets)
-    for group in (check_outline, check_utilization, check_pins, check_layers, check_scan, check_taps):
+    for group in (check_outline, check_utilization, check_pins, check_layers, check_supply, check_scan,
+                  check_taps):
         group(design, targets, settings)
     if "macros" in targets:
         check_macros(design, targets, settings)

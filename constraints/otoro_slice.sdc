@@ -42,10 +42,10 @@ set_timing_derate -cell_delay -late 1.10 $srams
 # An output drives the channel (10 um) and up to 33 um of the neighbor's wire over its macro column
 # before that side's port buffer: 43 um at about 0.18 fF/um plus 0.6 fF of buffer input.
 set_load 8.5 [all_outputs]
-# Inputs come from a neighbor's or the top's port buffer, whose delay already sits in that side's
-# budget, so only its slew is given (a port buffer into the load above at SS, with margin).
-set_input_transition 40 [all_inputs -no_clocks]
-set_input_transition 20 [get_ports clk]
+# Every input, clk too, is driven by a port buffer of a neighbor or of the top. That buffer's delay
+# into this slice's own pin also sits in the launching side's budget, which leaves a few ps of
+# pessimism on each hop. The abstract is written without this line, or its arcs would carry it.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the slice's registers.

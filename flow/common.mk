@@ -4,6 +4,12 @@ OTORO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export OTORO_ROOT
 export OTORO_SCRIPTS = $(OTORO_ROOT)/flow/scripts
 
+# RTL LISTS
+# A level's files come from its design description, so that each level reads only its own RTL.
+# The flow's makefile expands every variable once without arguments, hence the guard.
+otoro_design_files = $(if $(1),$(addprefix $(OTORO_ROOT)/,$(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(OTORO_ROOT)/designs/$(1).json)))
+
 # The first Vt named gives the flops, ties and clock buffers. SLVT must stay at most 25% of the cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 
@@ -45,6 +51,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(OTORO_SCRIPTS)/connect_supply.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 

@@ -3,6 +3,7 @@ design = "designs/otoro_cgra.json"
 
 [vars]
 variant = "base"
+abstract = "placed"
 
 [files]
 synth = "build/otoro_cgra/$variant/synth.v"
@@ -19,9 +20,9 @@ sdc = ["constraints/otoro_cgra.shift.sdc"]
 
 [[macro]]
 name = "otoro_slice"
-lef = "build/otoro_cgra/abstract/otoro_slice.lef"
+lef = "build/otoro_cgra/abstract/$abstract/otoro_slice.lef"
 gds = "build/otoro_slice/base/final.gds"
-lib = { slow = "build/otoro_cgra/abstract/otoro_slice_slow.lib", typical = "build/otoro_cgra/abstract/otoro_slice_typical.lib", fast = "build/otoro_cgra/abstract/otoro_slice_fast.lib" }
+lib = { slow = "build/otoro_cgra/abstract/$abstract/otoro_slice_slow.lib", typical = "build/otoro_cgra/abstract/$abstract/otoro_slice_typical.lib", fast = "build/otoro_cgra/abstract/$abstract/otoro_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

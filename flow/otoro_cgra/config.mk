@@ -2,12 +2,20 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 TOP_DIR = $(OTORO_ROOT)/flow/otoro_cgra
 
 # DESIGN
-# The slice comes from its Liberty view alone: slang gives a black box of its RTL the
-# slice's genvars as parameters. The SRAM views let the slice's memory wrappers be read.
+# The top reads its own RTL, and of the slice's files only those that it instantiates too (the
+# package and the clock gate). The slice itself comes from its Liberty view: given otoro_slice.sv
+# too, slang would make the black box from the RTL, with the slice's genvars as parameters, which
+# no longer matches the Liberty cell. An edit to the slice's other files leaves the top's
+# synthesis as it is.
 export DESIGN_NAME = otoro_cgra
 export DESIGN_NICKNAME = otoro_cgra
-export VERILOG_FILES ?= $(OTORO_ROOT)/rtl/otoro_pkg.sv \
-  $(filter-out %/otoro_pkg.sv %/otoro_slice.sv,$(sort $(wildcard $(OTORO_ROOT)/rtl/*.sv)))
+top_common_rtl = otoro_pkg.sv otoro_clock_gate.sv
+slice_only_rtl = $(filter-out $(addprefix %/,$(top_common_rtl)),$(call otoro_design_files,otoro_slice))
+top_rtl := $(filter-out $(slice_only_rtl),$(call otoro_design_files,otoro_cgra))
+ifneq ($(words $(filter %/otoro_cgra.sv %/otoro_pkg.sv,$(top_rtl))),2)
+  $(error otoro_cgra: no RTL list with otoro_pkg.sv and otoro_cgra.sv in designs/otoro_cgra.json)
+endif
+export VERILOG_FILES ?= $(filter %/otoro_pkg.sv,$(top_rtl)) $(filter-out %/otoro_pkg.sv,$(top_rtl))
 export SDC_FILE = $(OTORO_ROOT)/constraints/otoro_cgra.func.sdc
 
 # The output FIFO (about 4,100 bits) and the deskew lines are meant as flops.
@@ -17,7 +25,7 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export OTORO_SCAN_FREE = 1
 
 # SLICE VIEWS
-export OTORO_SLICE_VIEWS ?= $(OTORO_ROOT)/build/otoro_cgra/abstract
+export OTORO_SLICE_VIEWS ?= $(OTORO_ROOT)/build/otoro_cgra/abstract/placed
 export ADDITIONAL_LEFS = $(OTORO_SLICE_VIEWS)/otoro_slice.lef
 export ADDITIONAL_LIBS = $(OTORO_SLICE_VIEWS)/otoro_slice_slow.lib $(OTORO_SRAM_LIBS)
 export SLOW_LIB_FILES += $(OTORO_SLICE_VIEWS)/otoro_slice_slow.lib
@@ -76,4 +84,6 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl
+export POST_RESIZE_TCL = $(OTORO_SCRIPTS)/connect_supply.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_detail_place.tcl
 export SKIP_REPORT_METRICS = 1

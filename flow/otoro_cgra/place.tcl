@@ -9,11 +9,16 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == otoro_slice" *
     lappend unloaded $pin
   }
 }
+set kept {}
 foreach pin $unloaded {
   set name [string map {/ _ [ _ ] {}} [get_full_name $pin]]
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] \
     -buffer_name ${name}_hold -net_name ${name}_held]
   set held [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-  set_dont_touch [list $buffer $held]
+  lappend kept $buffer $held
 }
+
+# global_connect skips dont-touch instances, so the buffers get their supply first.
+global_connect
+set_dont_touch $kept
 puts "otoro_cgra: [llength $unloaded] slice inputs without load behind their own buffer"

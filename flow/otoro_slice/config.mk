@@ -4,8 +4,11 @@ SLICE_DIR = $(OTORO_ROOT)/flow/otoro_slice
 # DESIGN
 export DESIGN_NAME = otoro_slice
 export DESIGN_NICKNAME = otoro_slice
-export VERILOG_FILES ?= $(OTORO_ROOT)/rtl/otoro_pkg.sv \
-                        $(filter-out %/otoro_pkg.sv,$(sort $(wildcard $(OTORO_ROOT)/rtl/*.sv)))
+slice_rtl := $(call otoro_design_files,otoro_slice)
+ifeq ($(filter %/otoro_pkg.sv,$(slice_rtl)),)
+  $(error otoro_slice: no RTL list with otoro_pkg.sv in designs/otoro_slice.json)
+endif
+export VERILOG_FILES ?= $(filter %/otoro_pkg.sv,$(slice_rtl)) $(filter-out %/otoro_pkg.sv,$(slice_rtl))
 export SDC_FILE = $(OTORO_ROOT)/constraints/otoro_slice.sdc
 export ADDITIONAL_LEFS = $(OTORO_SRAM_LEFS)
 export ADDITIONAL_LIBS = $(OTORO_SRAM_LIBS)

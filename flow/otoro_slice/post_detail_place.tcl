@@ -5,3 +5,6 @@ detailed_placement
 optimize_mirroring
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
+
+# SUPPLY
+source $::env(OTORO_SCRIPTS)/connect_supply.tcl

@@ -20,3 +20,6 @@ puts "output port buffers raised to x4: $upsized"
 # The stock flow repairs setup only after the clock tree. Repair it here too, ahead of detailed
 # placement, so that the placed database is timed as it will be built.
 repair_timing_helper -setup
+
+# SUPPLY
+source $::env(OTORO_SCRIPTS)/connect_supply.tcl

@@ -1,5 +1,6 @@
 # OpenROAD's scan_replace fails on ASAP7, so flops are swapped to their scan twins by odb.
-proc otoro_scan_swap {scan_enable} {
+# Flops whose instance names match a pattern in keep stay as they are and off the chains.
+proc otoro_scan_swap {scan_enable {keep {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_port [$block findBTerm $scan_enable]
@@ -8,17 +9,42 @@ proc otoro_scan_swap {scan_enable} {
   }
   set enable_net [$enable_port getNet]
 
+  # KEPT FLOPS
+  # Every pattern must match at least one flop, so that a renamed instance can't slip onto a chain
+  # or stop the swap without a word. DFFASRHQN (asynchronous set and reset) has no scan twin, so
+  # one that is not kept stops the flow here, before any flop is changed.
+  set kept {}
+  set unmatched $keep
+  set no_twin {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match DFF* $name]} continue
+    foreach pattern $keep {
+      if {[string match $pattern [$inst getName]]} {
+        dict set kept [$inst getName] $name
+        set unmatched [lsearch -all -inline -not -exact $unmatched $pattern]
+      }
+    }
+    if {![dict exists $kept [$inst getName]] && ![regexp {^DFF[HL]QN?x\d+_ASAP7_75t_(R|L|SL)$} $name]} {
+      lappend no_twin "[$inst getName] ($name)"
+    }
+  }
+  if {[llength $unmatched]} {
+    error "scan swap: no flop matches the kept pattern(s) $unmatched"
+  }
+  if {[llength $no_twin]} {
+    error "scan swap: [llength $no_twin] flops have no scan twin and are not kept, first [lindex $no_twin 0]"
+  }
+
+  # SWAP
   set swapped 0
   set inverted 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {![string match DFF* $name]} continue
+    if {![string match DFF* $name] || [dict exists $kept [$inst getName]]} continue
 
-    # DFFASRHQN (asynchronous set and reset) has no scan twin and stops the flow here.
-    if {![regexp {^DFF([HL])Q(N?)x(\d+)_ASAP7_75t_(R|L|SL)$} $name -> edge inverting size vt]} {
-      error "scan swap: [$inst getName] ($name) has no scan twin"
-    }
+    regexp {^DFF([HL])Q(N?)x(\d+)_ASAP7_75t_(R|L|SL)$} $name -> edge inverting size vt
     set scan_name SDF${edge}x${size}_ASAP7_75t_$vt
     set scan_master [$db findMaster $scan_name]
     if {$scan_master eq "NULL"} {
@@ -66,11 +92,16 @@ proc otoro_scan_swap {scan_enable} {
     incr swapped
   }
 
+  # CHECK AND REPORT
   foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} {
+    if {[string match DFF* [[$inst getMaster] getName]] && ![dict exists $kept [$inst getName]]} {
       error "scan swap: [$inst getName] is still [[$inst getMaster] getName]"
     }
   }
-  puts "scan swap: $swapped flops swapped to scan flops, $inverted with an output inverter"
+  dict for {inst_name master_name} $kept {
+    puts "scan swap: kept $inst_name ($master_name), off the chains"
+  }
+  puts "scan swap: $swapped flops swapped to scan flops, $inverted with an output inverter,\
+    [dict size $kept] kept"
   return $swapped
 }
