@@ -8,11 +8,11 @@ CORES ?= 4
 include flow/flow.mk
 include flow/top.mk
 
-.PHONY: help cases model-test bench bench-slice mutants mutants-slice fourstate early-slice early-top \
-	floorplan-check ci ci-flow clean-signoff
+.PHONY: help cases model-test function function-slice fourstate early-slice early-top \
+	floorplan-check ci ci-function ci-function-slice ci-flow
 
 help:
-	@echo "make ci            CI: model, bench, mutants, then ci-flow"
+	@echo "make ci            CI: model self-test, four-state simulation, function checks of both levels, ci-flow"
 	@echo "make ci-flow       slice flow to global placement, slice views from it, top synthesis, early and floorplan checks"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make slice-place   slice flow through detailed placement (flow/flow.mk)"
@@ -27,17 +27,14 @@ model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
 
 # FUNCTION
-bench:
-	signoff run signoff/otoro_cgra.toml -j $(CORES) --only lock,design,bench --out build/signoff/otoro_cgra.bench
+# Each level's bench, coverage and mutants in one sign-off run of its own.
+function:
+	signoff run signoff/otoro_cgra.toml -j $(CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/otoro_cgra.function
 
-bench-slice:
-	signoff run signoff/otoro_slice.toml -j $(CORES) --only lock,design,bench --out build/signoff/otoro_slice.bench
-
-mutants:
-	signoff run signoff/otoro_cgra.toml -j $(CORES) --only mutants --out build/signoff/otoro_cgra.mutants
-
-mutants-slice:
-	signoff run signoff/otoro_slice.toml -j $(CORES) --only mutants --out build/signoff/otoro_slice.mutants
+function-slice:
+	signoff run signoff/otoro_slice.toml -j $(CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/otoro_slice.function
 
 fourstate:
 	bash checks/fourstate.sh
@@ -57,16 +54,21 @@ floorplan-check: $(SLICE_OUT)/global_place.odb
 	$(MAKE) slice-check SLICE_CHECK_DB=$(SLICE_OUT)/global_place.odb SLICE_CHECK_STAGE=global
 
 # CI
-# The function checks run one after another, then the flow part with up to four jobs side by
-# side. The slice's flow runs alone on four threads, and afterwards each check takes three and
-# each abstract one, which keeps CI within eight threads. A busy machine can run it narrower
-# with CI_JOBS and CI_CORES, to the same results. Every check runs even after another fails,
-# and ci-flow then fails.
+# The function checks of the two levels and the flow part run side by side: the top's mutants
+# take longest, on five threads, and the flow part keeps within eight (the slice's flow alone on
+# four, then three for each check and one for each abstract). Every part runs even after another
+# fails, and ci then fails.
 CI_JOBS ?= 4
 CI_CORES ?= 3
 
-.NOTPARALLEL: ci
-ci: model-test fourstate bench bench-slice mutants ci-flow
+ci:
+	$(MAKE) -k -j 5 model-test fourstate ci-function ci-function-slice ci-flow
+
+ci-function:
+	$(MAKE) function CORES=5
+
+ci-function-slice:
+	$(MAKE) function-slice CORES=2
 
 ci-flow:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=recurse TOP_SLICE_STAGE=global_place CORES=$(CI_CORES) \
