@@ -14,26 +14,23 @@ export ADDITIONAL_LEFS = $(OTORO_SRAM_LEFS)
 export ADDITIONAL_LIBS = $(OTORO_SRAM_LIBS)
 
 # FLOORPLAN
-# Height is fixed by the top (8 slices side by side in about 515 x 257 um). The width is set from
-# the first synthesis for 53% utilization (cells with taps, buffers and clock tree, plus macros,
-# over the core):
-#   cells from synthesis    3,215.3 um2  (25,526 cells)
-#   less abc's buffers       -248.1 um2  (2,762, removed ahead of global placement)
-#   port and repair buffers   130.0 um2  (as the first placement put back)
-#   scan swap                 216.2 um2  (2,966 flops, 0.0729 um2 more each)
-#   taps                       58.5 um2  (2,005 at 0.0292 um2: an endcap at each end of 806 rows
-#                                         and one tap each 25 um)
-#   SRAM hold buffers          57.0 um2
-#   clock tree                 30.0 um2  (an estimate for about 3,000 sinks)
-#   macros                  3,241.5 um2  (2 x 702.2 + 280.9 + 1,556.1)
-#   total                   6,700.4 um2, over 0.53 = 12,642 um2 of core
+# Height is fixed by the top (8 slices side by side on one row). The width is set for 53%
+# utilization (cells with taps, buffers and clock tree, plus macros, over the core), from the
+# slice placed at RF_DEPTH 6 with scan flops in (run record "Slice width at depth 6"):
+#   placed cells             3,151.4 um2  (23,295 cells, port and repair buffers and scan included)
+#   taps                        58.5 um2  (2,005)
+#   SRAM hold buffers           57.0 um2  (an estimate, to come with the clock tree)
+#   clock tree                  30.0 um2  (an estimate for about 2,900 sinks)
+#   macros                   3,241.5 um2  (2 x 702.2 + 280.9 + 1,556.1)
+#   total                    6,538.4 um2, over 0.53 = 12,337 um2 of core
 # The core is the die less 1.08 um at the south and 1.30 um at the north, which keeps 806 whole
 # rows (217.62 um) and every rail inside the die, and less two sites (0.108 um) at the west and east,
 # so that the M1 and M2 rails stop short of the edges and the supply pins stay on M6 alone. The
-# macros sit flush with the die's west edge. A core 12,642 / 217.62 = 58.09 um wide gives a die of
-# 58.31 um, on the site grid 1,080 sites (58.320 um).
-export DIE_AREA = 0 0 58.320 220
-export CORE_AREA = 0.108 1.08 58.212 218.70
+# macros sit flush with the die's west edge. A core 12,337 / 217.62 = 56.69 um wide gives a die of
+# 56.91 um, on the site grid 1,054 sites (56.916 um). Placed, before the tree and hold buffers, the
+# slice then reads about 52.3%.
+export DIE_AREA = 0 0 56.916 220
+export CORE_AREA = 0.108 1.08 56.808 218.70
 export FOOTPRINT_TCL = $(SLICE_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/post_floorplan.tcl
 
