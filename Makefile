@@ -73,3 +73,9 @@ ci-function-slice:
 ci-flow:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=recurse TOP_SLICE_STAGE=global_place CORES=$(CI_CORES) \
 	  early-slice floorplan-check early-top
+
+# PICTURES
+# The layout pictures in doc/images are generated from the placed databases.
+pictures:
+	openroad -python -exit flow/scripts/layout_picture.py $(TOP_BUILD)/base/3_place.odb doc/images/otoro_cgra_placed.png 800
+	openroad -python -exit flow/scripts/layout_picture.py $(SLICE_OUT)/placed.odb doc/images/otoro_slice_placed.png 200

@@ -5,7 +5,7 @@ Otoro-CGRA is a 4x8 array of processing elements (PEs) for an edge signal-proces
 
 Data enters on a 64-bit AXI4-Stream on the west edge and leaves on a 128-bit AXI4-Stream on the east edge. The host programs the array through AXI4-Lite registers. In matrix mode the array sustains 32 multiply-accumulates per cycle, and each result leaves 19 cycles after its input beat, within the specification's limit of 24. We deliver two revisions of the layout. The second gives a strip of our north edge to the vision DSP next to us.
 
-Nothing has been built yet. Any cell count, area and delay below that does not come from the kit's LEF or from the specification's limits is an estimate and is marked as one.
+The first estimates are kept below and marked as estimates. Where a placed run has replaced one, the figure from the run follows it, with the run's record named.
 
 Levels and units
 ----------------
@@ -354,17 +354,21 @@ Slice outline
 
 At 53% the core needs 5,998 / 0.53 = 11,318 um2. The macro column is 46.8 + 2 x 42.0 + 33.6 = 164.4 um tall, and a height of 220 um leaves 55.6 um for halos and the routing between the macros. At that height the width comes to 11,318 / 220 = 51.4 um. We take 51 x 220 um (11,220 um2) as the estimate, which gives 5,998 / 11,220 = 53.5% and lies within the error of the cell estimate. The width is therefore set from the first synthesis, with the hold buffers counted, and the outline is frozen before the narrowed revision. At 52 um the same figures give 52.4%. Every micron of slice width adds 8 um to the top.
 
+The slice placed at ``RF_DEPTH`` 6 gave the real figures (run record "Slice width at depth 6"): 3,151.4 um2 of cells with scan and repair buffers, 58.5 um2 of taps and the 3,241.5 um2 of macros. With the hold buffers (57 um2) and a clock tree of about 30 um2 still estimated, the core needs 6,538.4 / 0.53 = 12,337 um2. The rows inside the core are 217.62 um tall, so the core is 56.69 um wide and the die 1,054 sites, 56.916 x 220 um. The placed slice reads 52.28%, and the tree and hold buffers should bring it to about 53%. The slice is wider than the first estimate because its cells take 3,151 um2 rather than 2,700.
+
 Top outline
 ^^^^^^^^^^^
 
 The width is 15 + 8 x 51 + 7 x 10 + 20 = 513 um, about 515 um (estimate). With channels at their limit of 12 um it would be 527 um. The height is 12 + 220 + 25 = 257 um, so the die is about 515 x 257 um, twice as wide as it is tall.
+
+With the slice at 56.916 um the die is 15.024 + 8 x 56.916 + 7 x 10.008 + 20.04 = 560.688 um wide and 12.15 + 220 + 25.16 = 257.31 um tall, about 2.2 times as wide as it is tall (run record "Top placement"). The slices sit on the 0.048 um M5 grid in x and flush on a row in y, so the channels are 10.008 um.
 
 The bands and columns are sized by wiring and pin access rather than by cell area. The top's 15,000 cells take about 1,700 um2 (estimate), about 6% of the 26,681 um2 in the bands and columns. The south band carries up to 8 x 34 result wires at its east end, about 8 um of M4 and M6 tracks (estimate), inside its 12 um.
 
 Narrowed strip
 ^^^^^^^^^^^^^^
 
-5% of 257 um is 12.85 um, about 13 um, all taken from the north band. The band keeps 25 - 13 = 12 um and the die becomes about 515 x 244 um (estimate). The strip follows the frozen outline, so its exact width is fixed with the outline.
+The placed top gives away 48 whole rows, 12.96 um or 5.04% of its 257.31 um, so the narrowed die is 244.35 um tall (run record "Top placement"). The first estimate follows. 5% of 257 um is 12.85 um, about 13 um, all taken from the north band. The band keeps 25 - 13 = 12 um and the die becomes about 515 x 244 um (estimate). The strip follows the frozen outline, so its exact width is fixed with the outline.
 
 East-west hop
 ^^^^^^^^^^^^^

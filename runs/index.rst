@@ -1,0 +1,128 @@
+Runs
+====
+
+Every run that reached a stage worth recording, newest last. Timing is at SS with placement parasitics and an ideal clock unless the stage says otherwise. Hold, global-route overflow and DRC are not measured before routing, so those columns read "not run" here. Area is the design area that ``report_design_area`` gives (cells, taps and macros; for the top, its own cells and the slice abstracts), with the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first
+     - slice
+     - detailed placement
+     - -31.0
+     - -2557
+     - not run
+     - not run
+     - not run
+     - 50.82%
+     - "First slice placements"
+   * - lvt
+     - slice
+     - detailed placement
+     - -20.7
+     - -1518
+     - not run
+     - not run
+     - not run
+     - 52.60%
+     - "First slice placements"
+   * - final
+     - slice
+     - detailed placement
+     - -14.1
+     - -814
+     - not run
+     - not run
+     - not run
+     - 52.66%
+     - "First slice placements"
+   * - base, first RTL
+     - slice
+     - detailed placement
+     - -0.04
+     - -0.04
+     - not run
+     - not run
+     - not run
+     - 52.79%
+     - "First slice placements"
+   * - rf4, rf6, base
+     - slice
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 6,070 / 6,150 / 6,341
+     - "Register-file depth"
+   * - rtlfix_orig
+     - slice
+     - detailed placement
+     - -0.26
+     - -0.5
+     - not run
+     - not run
+     - not run
+     - 6,506
+     - "Slice timing from the RTL"
+   * - rtlfix
+     - slice
+     - detailed placement
+     - +0.20
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 6,451
+     - "Slice timing from the RTL"
+   * - base, depth 6, 58.32 um
+     - slice
+     - detailed placement
+     - +0.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 6,451 (51.02%)
+     - "Slice width at depth 6"
+   * - base, depth 6, 56.916 um
+     - slice
+     - detailed placement
+     - +4.5
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 6,451 (52.28%)
+     - "Slice width at depth 6"
+   * - base
+     - top
+     - detailed placement, scan swapped
+     - -0.1
+     - -0.1
+     - not run
+     - not run
+     - not run
+     - 104,290 (77.10%)
+     - "Top placement"
+   * - narrow
+     - top
+     - detailed placement, scan swapped
+     - -5.9
+     - -13.1
+     - not run
+     - not run
+     - not run
+     - 104,290 (77.10%)
+     - "Top placement"
