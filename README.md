@@ -44,7 +44,7 @@ Open:
 - placed timing has little margin: the slice's hop outputs sit a few ps above 0 after repair, and the top's worst path runs from a static mode register to the rounding lanes (a local copy of that register would fix it)
 - survivors of the mutation check that no test at the ports can see are listed in "Mutation and coverage after the random loop programs"
 
-No full sign-off run has been made, so `signoff/pending` does not exist yet.
+No full sign-off run has been made yet. `signoff/pending` lists the two planned cell counts of the locked limits that are twice the requirement's, so that the size check would not hold the design to its estimate.
 
 ## Using the repository
 
