@@ -7,6 +7,7 @@ CORES ?= 4
 
 include flow/flow.mk
 include flow/top.mk
+include flow/backend.mk
 
 .PHONY: help cases model-test function function-slice fourstate early-slice early-top \
 	floorplan-check ci ci-function ci-function-slice ci-flow

@@ -126,3 +126,13 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - not run
      - 104,290 (77.10%)
      - "Top placement"
+   * - route, 58.32 um
+     - slice
+     - detailed route, stopped after 2 iterations; sign-off
+     - +4.1
+     - 0.0
+     - -4.8 ps at FF
+     - 0
+     - 2,184 (router), 80 (deck, 36 of 132 windows)
+     - 6,828 (54%)
+     - "First slice route and sign-off"

@@ -38,8 +38,9 @@ Closed:
 - both levels placed at 937.5 MHz with scan flops swapped in, within the target of -53 ps at SS
 
 Open:
-- scan chains are not stitched, and there is no clock tree, routing, GDS or full sign-off run at either level, so nothing is signed off
-- hold, flat timing across the hierarchy, power, IR drop, DRC and LVS have not been run
+- nothing is signed off. A first pass took the slice through stitched chains, a clock tree and routing to a GDS and a sign-off run (run record "First slice route and sign-off"): routing did not converge (2,184 violations), hold missed by 4.8 ps, and the gate-level simulation fails four bench runs on the synthesized netlist as well, a fault to find before anything else. The top has no chains, tree or routing yet
+- the slice's width was set from placed areas, and the routed area is 5.8% larger, so the width must be set again from a routed slice before the outline is frozen
+- flat timing across the hierarchy, the scan shift simulation, the top's power and IR drop, and the drop of both levels added have not been run
 - the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built
 - placed timing has little margin: the slice's hop outputs sit a few ps above 0 after repair, and the top's worst path runs from a static mode register to the rounding lanes (a local copy of that register would fix it)
 - survivors of the mutation check that no test at the ports can see are listed in "Mutation and coverage after the random loop programs"
