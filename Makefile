@@ -10,7 +10,7 @@ include flow/top.mk
 include flow/backend.mk
 
 .PHONY: help cases model-test function function-slice fourstate early-slice early-top \
-	floorplan-check ci ci-function ci-function-slice ci-flow
+	floorplan-check ci ci-function ci-function-slice ci-flow ci-random
 
 help:
 	@echo "make ci            CI: model self-test, four-state simulation, function checks of both levels, ci-flow"
@@ -63,7 +63,11 @@ CI_JOBS ?= 4
 CI_CORES ?= 3
 
 ci:
-	$(MAKE) -k -j 5 model-test fourstate ci-function ci-function-slice ci-flow
+	$(MAKE) -k -j 5 model-test fourstate ci-function ci-function-slice ci-flow ci-random
+
+# Every bench run on the RTL from random initial flop and memory contents, and from all ones.
+ci-random:
+	$(MAKE) -C tb run-random THREADS=2 BUILD=$(CURDIR)/build/bench_random
 
 ci-function:
 	$(MAKE) function CORES=5

@@ -468,6 +468,8 @@ Resets
    * - both
      - everything returns to its reset value
 
+No reset clears the memories. The operand banks, the accumulator bank and the context memories hold no defined value at power-up, and a word keeps whatever was last written to it through every reset. A matrix job that reads a weight word, or a loop run that executes a context or uses a bank read, that no load or loop write has defined gives undefined outputs; the host loads every word that a job uses. The reference model refuses such a read, so no test case depends on one.
+
 Order of requests
 -----------------
 

@@ -430,7 +430,7 @@ def tiles():
                tlast=lambda index: index in (3, 5, 17))
     # saturation both ways at shift 0 and shift 1
     for column in range(m.COLS):
-        run.load_bank(1, column, 100, run.corner_words(4))
+        run.load_bank(1, column, 100, run.corner_words(8))
     run.matrix(MatrixConfig(vectors=8, tile=2, weight_addr=100, weight_bank=1, shift=1),
                run.corner_words(24), gap=GAP_BURST)
     run.matrix(MatrixConfig(vectors=8, tile=1, weight_addr=100, weight_bank=1, shift=0),
@@ -495,7 +495,8 @@ def loop_bank():
     run = Run("loop_bank", 6)
     for column in range(m.COLS):
         run.load_bank(0, column, 5, run.words(1))
-    run.weights(1, 0, 64)
+    # bank B words 40 to 69 are read below without a loop write
+    run.weights(1, 0, 70)
     program, config = bank_program()
     run.load_program(program)
     beats = loop_beats(run, 40)
@@ -543,7 +544,7 @@ def axil_rst():
 
 def axil():
     run = Run("axil", 9)
-    run.weights(0, 0, 4)
+    run.weights(0, 0, 32)
     # every beat but the job's last has a wrong tlast, so each one sets TLAST_ERROR
     run.matrix(MatrixConfig(vectors=256, tile=256, shift=15), run.words(200), tlast=lambda index: True, tag=1)
     # refused starts while this run goes on and while it drains
@@ -571,6 +572,8 @@ def load():
     run.load_bank(1, 6, 2, run.words(3))
     run.matrix(MatrixConfig(vectors=8, tile=1, shift=16), run.words(16))
     run.matrix(MatrixConfig(vectors=8, tile=1, weight_bank=1, shift=16), run.words(16))
+    # bank A words 100 to 229 of every slice, which the two loads below overwrite in part
+    run.load_bank(0, 0, 100, run.words(130), broadcast=True)
     # a long load during which the bench tries to start the matrix mode
     run.load_bank(0, 2, 100, run.words(128), tag=1, gap=GAP_SHORT)
     # ENABLE written 0 after 10 of 32 words

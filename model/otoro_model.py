@@ -58,16 +58,30 @@ def round_shift(total, shift):
 
 # MEMORIES
 
+class UndefinedRead(ValueError):
+    """A job uses a memory word that no load or loop write has defined."""
+
+
+def defined(word, what):
+    if word is None:
+        raise UndefinedRead(f"{what} is used before any load or write has defined it")
+    return word
+
+
 @dataclass
 class Chip:
-    """Contents of the banks and context memories, which no reset clears."""
-    banks: list = field(default_factory=lambda: [[[0] * BANK_WORDS for _ in range(COLS)] for _ in range(2)])
-    contexts: list = field(default_factory=lambda: [[[0] * ROWS for _ in range(CTX_WORDS)] for _ in range(COLS)])
+    """Contents of the banks and context memories, which no reset clears.
+
+    The memories hold no defined value at power-up: None stands for a word that
+    nothing has written yet, and a job that uses one raises UndefinedRead.
+    """
+    banks: list = field(default_factory=lambda: [[[None] * BANK_WORDS for _ in range(COLS)] for _ in range(2)])
+    contexts: list = field(default_factory=lambda: [[None] * CTX_WORDS for _ in range(COLS)])
 
     def copy(self):
         other = Chip()
         other.banks = [[list(words) for words in bank] for bank in self.banks]
-        other.contexts = [[list(word) for word in memory] for memory in self.contexts]
+        other.contexts = [[None if word is None else list(word) for word in memory] for memory in self.contexts]
         return other
 
 
@@ -156,7 +170,8 @@ class Matrix:
     def weights(self, n):
         address = (self.config.weight_addr + n // self.config.tile) % BANK_WORDS
         bank = self.chip.banks[self.config.weight_bank]
-        return [lanes(bank[column][address], ROWS) for column in range(COLS)]
+        return [lanes(defined(bank[column][address], f"bank {self.config.weight_bank} word {address} of slice {column}"),
+                      ROWS) for column in range(COLS)]
 
     def beat(self, data, tlast=False):
         """Return the Output that the beat sends, or None."""
@@ -413,7 +428,7 @@ class Loop:
             new_result = [[0] * COLS for _ in range(ROWS)]
             new_product = [[0] * COLS for _ in range(ROWS)]
             for column in range(COLS):
-                words = chip.contexts[column][context]
+                words = defined(chip.contexts[column][context], f"context {context} of slice {column}")
                 for row in range(ROWS):
                     insn = Instruction.decode(words[row])
 
@@ -430,9 +445,9 @@ class Loop:
                         if name == "RF":
                             return regs[row][column][register] if register < RF_DEPTH else 0
                         if name == "BA":
-                            return lanes(read_reg[0][column], ROWS)[row]
+                            return lanes(defined(read_reg[0][column], f"bank 0 read of slice {column}"), ROWS)[row]
                         if name == "BB":
-                            return lanes(read_reg[1][column], ROWS)[row]
+                            return lanes(defined(read_reg[1][column], f"bank 1 read of slice {column}"), ROWS)[row]
                         return s16(insn.imm)
 
                     a = operand(insn.srca, insn.ra)
@@ -445,7 +460,7 @@ class Loop:
 
             # bank accesses, addresses from the pointers left by earlier steps
             for column in range(COLS):
-                words = chip.contexts[column][context]
+                words = defined(chip.contexts[column][context], f"context {context} of slice {column}")
                 for bank in range(2):
                     control = BankControl.decode(words[bank] >> 46)
                     address = ((pointer[bank][column] if control.rel else 0) + control.offset) % BANK_WORDS

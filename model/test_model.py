@@ -88,7 +88,11 @@ class MatrixTest(unittest.TestCase):
     def test_sum_wraps_at_32_bits(self):
         weights = [[-32768] * m.COLS for _ in range(m.ROWS)]
         config = m.MatrixConfig(vectors=1, passes=2, shift=31)
-        matrix = m.Matrix(matrix_chip(weights), config)
+        chip = matrix_chip(weights)
+        # the second beat of the job reads the next word
+        for column in range(m.COLS):
+            chip.banks[0][column][1] = chip.banks[0][column][0]
+        matrix = m.Matrix(chip, config)
         matrix.beat(m.pack([-32768] * 4))
         out = matrix.beat(m.pack([-32768] * 4), True)
         # 8 * 2^30 wraps to 0
@@ -107,7 +111,10 @@ class MatrixTest(unittest.TestCase):
         self.assertEqual(got, 254)
 
     def test_tlast_error(self):
-        matrix = m.Matrix(matrix_chip([[0] * 8] * 4), m.MatrixConfig(vectors=3))
+        chip = m.Chip()
+        for column in range(m.COLS):
+            chip.banks[0][column][0:3] = [0, 0, 0]
+        matrix = m.Matrix(chip, m.MatrixConfig(vectors=3))
         matrix.beat(0, False)
         matrix.beat(0, False)
         self.assertFalse(matrix.tlast_error)
@@ -280,7 +287,7 @@ class LoopTest(unittest.TestCase):
             chip.contexts[column][2][0] |= 3 << 46
         m.Loop(chip, m.LoopConfig(ii=3, latency=4)).run([(0, False), (0, False)])
         self.assertEqual([chip.banks[0][0][0x20 + i] for i in range(6)],
-                         [0, 0, m.pack([1, 2, 3, 4]), 0, 0, m.pack([1, 2, 3, 4])])
+                         [None, None, m.pack([1, 2, 3, 4]), None, None, m.pack([1, 2, 3, 4])])
 
     def test_pointer_steps_only_when_enabled(self):
         # bank B log: one word per valid iteration at consecutive addresses
@@ -291,7 +298,21 @@ class LoopTest(unittest.TestCase):
         m.Loop(chip, m.LoopConfig(ii=2, latency=8)).run([beats[0], None, beats[1], None, None, beats[2]])
         # column 0 writes W0 at age 4, which still holds the beat because the next iteration is empty
         self.assertEqual([chip.banks[1][0][0x10 + i] for i in range(4)],
-                         [beats[0][0], beats[1][0], beats[2][0], 0])
+                         [beats[0][0], beats[1][0], beats[2][0], None])
+
+
+class UndefinedMemoryTest(unittest.TestCase):
+
+    def test_matrix_refuses_an_unwritten_weight(self):
+        chip = matrix_chip([[1] * 8] * 4)
+        matrix = m.Matrix(chip, m.MatrixConfig(vectors=2, tile=1))
+        matrix.beat(m.pack([1, 0, 0, 0]))
+        with self.assertRaises(m.UndefinedRead):
+            matrix.beat(m.pack([1, 0, 0, 0]), True)
+
+    def test_loop_refuses_an_unwritten_context(self):
+        with self.assertRaises(m.UndefinedRead):
+            m.Loop(m.Chip(), m.LoopConfig(ii=1, latency=8)).run([(0, False)])
 
 
 class PortTimingTest(unittest.TestCase):
