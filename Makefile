@@ -79,6 +79,57 @@ ci-flow:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=recurse TOP_SLICE_STAGE=global_place CORES=$(CI_CORES) \
 	  early-slice floorplan-check early-top
 
+# RELEASE BUILD AND SIGN-OFF
+# From a clean checkout: the slice to GDS, its views from the routed slice (one corner a session),
+# the top to GDS with those views, then sign-off of both levels and the project's own checks.
+# Every part runs even after another fails, and signoff then fails.
+RELEASE_CORES ?= 8
+SIGNOFF_OUT = build/signoff
+SLICE_FINAL = build/otoro_slice/base
+TOP_FINAL = build/otoro_cgra/base
+
+.PHONY: signoff release release-slice release-top signoff-slice signoff-top own-checks \
+  check-targets check-scan check-flat
+
+signoff:
+	$(MAKE) -k signoff-slice signoff-top own-checks
+
+release: release-top
+
+release-slice:
+	$(MAKE) slice-place SLICE_VARIANT=base SLICE_CORES=$(RELEASE_CORES)
+	$(MAKE) slice-final SLICE_VARIANT=base SLICE_CORES=$(RELEASE_CORES)
+
+release-top: release-slice
+	$(MAKE) -j3 slice-abstract TOP_SLICE_STAGE=final
+	$(MAKE) top-place top-final TOP_SLICE_STAGE=final TOP_CORES=$(RELEASE_CORES)
+	$(MAKE) top-place-narrow top-final-narrow TOP_SLICE_STAGE=final TOP_CORES=$(RELEASE_CORES)
+
+# The top's levels check reads the slice's run at its default folder.
+signoff-slice: release-slice
+	signoff run signoff/otoro_slice.toml -j $(RELEASE_CORES) --out $(SIGNOFF_OUT)/otoro_slice
+
+signoff-top: release-top signoff-slice
+	signoff run signoff/otoro_cgra.toml -j $(RELEASE_CORES) --out $(SIGNOFF_OUT)/otoro_cgra
+	signoff run signoff/otoro_cgra.toml -j $(RELEASE_CORES) -D variant=narrow \
+	  --out $(SIGNOFF_OUT)/otoro_cgra-narrow
+
+own-checks: release-top
+	$(MAKE) -k check-targets check-scan check-flat fourstate
+
+check-targets:
+	$(PYTHON) checks/targets.py --json build/targets/release.json all \
+	  --slice-db $(SLICE_FINAL)/final.odb --top-db $(TOP_FINAL)/final.odb \
+	  --slice-report $(SIGNOFF_OUT)/otoro_slice --top-report $(SIGNOFF_OUT)/otoro_cgra
+
+# Every chain of both levels shifted through the routed netlists, the slice's chains at the top too.
+check-scan:
+	$(PYTHON) checks/scan_shift.py --level otoro_slice --db $(SLICE_FINAL)/final.odb \
+	  --chains $(SLICE_FINAL)/scan_chains.txt
+	$(PYTHON) checks/scan_shift.py --level otoro_cgra --db $(TOP_FINAL)/final.odb \
+	  --slice-db $(SLICE_FINAL)/final.odb \
+	  --chains $(SLICE_FINAL)/scan_chains.txt $(TOP_FINAL)/scan_chains.txt
+
 # PICTURES
 # The layout pictures in doc/images are generated from the placed databases.
 pictures:

@@ -23,6 +23,13 @@ if {![info exists ::env(OTORO_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   # test_mode is 0 in functional mode
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # With scan free, the flow would time scan_en into every scan mux and clock gate, and the chains'
+  # last stages to scan_out, against this mode's budgets. Neither path exists here, since scan_en
+  # and test_mode are held at 0, and shift mode times them at 2.5 ns. Hold stays timed, so that
+  # the shift paths still get hold repair.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # DRIVERS AND LOADS

@@ -53,9 +53,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Hold at every input assumes a neighbor's or the top's flop with no wire: the fastest scan flop's
-# clock-to-output at FF (about 20 ps), less 15 ps of skew between slice clock pins and 17 ps of
-# derate on the unshared clock branches, gives -12 ps.
-set input_min -12.0
+# clock-to-output at FF (about 20 ps), less 15 ps of skew between slice clock pins, gives +5 ps.
+# The derate on the unshared clock branches is not taken again here. Against a reference pin the
+# slice's own analysis gets no reconvergence credit, so it already derates the whole tree on both
+# sides, about 18 ps at FF, which covers the two slices' own trees. Flat timing checks the hop.
+set input_min 5.0
 
 # CLK: EAST-WEST HOP (loop mode) AND MATRIX LINKS
 # One period T is split as: launching slice 0.68 T to its port, channel 0.04 T, receiving slice

@@ -396,7 +396,7 @@ In loop mode a result goes from the operand register through the ALU and the res
 
 The 64 ps left covers the 32 ps of setup uncertainty and the 15 ps of skew between neighbouring slice clock pins. The remaining 17 ps covers the derate on the clock branches that the two slices do not have in common. At 5% late on the launching branch and 5% early on the capturing one, that allows about 170 ps of separate branch on each side (estimate), which the slice's routed insertion delay must respect.
 
-Each slice fixes hold at its west inputs for a path from the neighbour's flop with no wire, with the 8 ps of hold uncertainty, the 15 ps of skew and the branch derate counted. The matrix activation link, which is flop to flop through the channel, is the shortest path of this kind.
+Each slice fixes hold at its west inputs for a path from the neighbour's flop with no wire, with the 8 ps of hold uncertainty and the 15 ps of skew counted. The input's hold budget is then the fastest clock-to-output at FF (about 20 ps) less the 15 ps, or +5 ps. The branch derate is not subtracted again: the slice's own analysis times each input against a reference register and gets no reconvergence credit, so it derates the slice's whole tree on both sides (about 18 ps at FF, seen on the first routed slices), which is the derate of the two slices' unshared trees. A first budget of -12 ps took the derate twice, and at the inputs of the south PE row it asked for more delay than the setup budget left. The matrix activation link, which is flop to flop through the channel, is the shortest path of this kind, and flat timing checks it with the real trees.
 
 Westward hop
 ^^^^^^^^^^^^

@@ -38,6 +38,9 @@ slice-final: slice-route
 	cp -p $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_OUT)/synth.v
 	cp -p $(SLICE_RESULTS)/6_final.odb $(SLICE_OUT)/final.odb
 	cp -p $(SLICE_RESULTS)/6_final.gds $(SLICE_OUT)/final.gds
+	cp -p $(SLICE_RESULTS)/6_final.sdc $(SLICE_OUT)/final.sdc
+	cp -p $(SLICE_RESULTS)/6_final.spef $(SLICE_OUT)/final.spef
+	cp -p $(SLICE_RESULTS)/6_final.v $(SLICE_OUT)/final.v
 
 # Timing at both corners, clock figures, area and Vt mix of one stage's database, for example
 # SLICE_REPORT_STAGE=6_final (read with its SPEF).
@@ -48,3 +51,40 @@ slice-stage-report:
 	$(SLICE_BACKEND) run RUN_SCRIPT=$(OTORO_FLOW_ROOT)/flow/otoro_slice/stage_report.tcl \
 	  OTORO_REPORT_STAGE=$(SLICE_REPORT_STAGE) RUN_LOG_NAME_STEM=$(SLICE_REPORT_STAGE)_figures \
 	  > $(SLICE_OUT)/$(SLICE_REPORT_STAGE)_figures.rpt
+
+# TOP BACK END
+# The top's chains and clock tree, routing and GDS with the slice's GDS merged, from the placed
+# database of the same variant. The slice views come from TOP_SLICE_STAGE (final for a release).
+TOP_SLICE_GDS ?= $(TOP_ROOT)/build/otoro_slice/base/final.gds
+TOP_HOLD_MARGIN ?= 8
+
+top_backend = $(call top_run,$(1)) \
+  PRE_CTS_TCL=$(TOP_FLOW)/cts.tcl POST_CTS_TCL=$(TOP_FLOW)/post_cts.tcl SKIP_CTS_REPAIR_TIMING=1 \
+  OTORO_TOP_SDC=$(TOP_ROOT)/constraints/otoro_cgra.func.sdc OTORO_FLOW_DIR=$(TOP_FLOW) \
+  OTORO_SCAN_ORDER=$(TOP_BUILD)/$(1)/scan_chains.txt HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
+  ADDITIONAL_GDS=$(TOP_SLICE_GDS) GDS_ALLOW_EMPTY='fake.*'
+
+# $(1) variant, $(2) target suffix
+define top_backend_stages
+.PHONY: top-cts$(2) top-grt$(2) top-route$(2) top-final$(2)
+
+top-cts$(2):
+	mkdir -p $$(TOP_BUILD)/$(1)
+	$$(call top_backend,$(1)) cts
+	cp -p $$(TOP_RESULTS)/$(1)/4_cts.odb $$(TOP_RESULTS)/$(1)/4_cts.sdc $$(TOP_BUILD)/$(1)/
+
+top-grt$(2): top-cts$(2)
+	$$(call top_backend,$(1)) grt
+	cp -p $$(TOP_RESULTS)/$(1)/5_1_grt.odb $$(TOP_BUILD)/$(1)/
+
+top-route$(2): top-grt$(2)
+	$$(call top_backend,$(1)) route
+	cp -p $$(TOP_RESULTS)/$(1)/5_route.odb $$(TOP_BUILD)/$(1)/
+
+top-final$(2): top-route$(2)
+	$$(call top_backend,$(1)) finish
+	for kind in odb gds v sdc spef; do cp -p $$(TOP_RESULTS)/$(1)/6_final.$$$$kind $$(TOP_BUILD)/$(1)/final.$$$$kind; done
+endef
+
+$(eval $(call top_backend_stages,base,))
+$(eval $(call top_backend_stages,narrow,-narrow))

@@ -3,6 +3,8 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # SLICE_RTL replaces the RTL file list, and SLICE_VARIANT names a run of its own.
 SLICE_VARIANT ?= base
+# Threads of each flow step. Results repeat exactly only at a fixed count.
+SLICE_CORES ?= 4
 SLICE_WORK = $(OTORO_FLOW_ROOT)/build/otoro_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/otoro_slice/$(SLICE_VARIANT)
 SLICE_OUT = $(SLICE_WORK)/$(SLICE_VARIANT)
@@ -15,7 +17,7 @@ SLICE_OUT = $(SLICE_WORK)/$(SLICE_VARIANT)
 SLICE_ORFS = flock $(SLICE_WORK)/.$(SLICE_VARIANT).lock \
   $(MAKE) -j1 --no-print-directory -C $(OTORO_FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(OTORO_FLOW_ROOT)/flow/otoro_slice/config.mk \
-  WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(SLICE_VARIANT) NUM_CORES=4 \
+  WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(SLICE_VARIANT) NUM_CORES=$(SLICE_CORES) \
   DONT_USE_CELLS='$$(OTORO_DONT_USE)' \
   $(if $(SLICE_RTL),VERILOG_FILES='$(abspath $(SLICE_RTL))')
 

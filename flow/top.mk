@@ -3,7 +3,7 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 TOP_FLOW := $(TOP_ROOT)/flow/otoro_cgra
 TOP_BUILD := $(TOP_ROOT)/build/otoro_cgra
 TOP_WORK := $(TOP_BUILD)/orfs
-TOP_CORES := 4
+TOP_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
 ifndef SLICE_ORFS
@@ -19,12 +19,15 @@ TOP_SLICE_STAGE ?= placed
 TOP_SLICE_CONFIG := $(TOP_ROOT)/flow/otoro_slice/config.mk
 TOP_SLICE_ODB = $(TOP_ROOT)/build/otoro_slice/base/$(TOP_SLICE_STAGE).odb
 TOP_SLICE_SDC = $(TOP_ROOT)/build/otoro_slice/base/$(TOP_SLICE_STAGE).sdc
+# A routed stage has extracted parasitics; earlier ones are estimated from placement.
+TOP_SLICE_SPEF = $(wildcard $(TOP_ROOT)/build/otoro_slice/base/$(TOP_SLICE_STAGE).spef)
 TOP_ABSTRACT = $(TOP_BUILD)/abstract/$(TOP_SLICE_STAGE)
 
 # One thread a corner, so that the three corners can run side by side.
 TOP_ABSTRACT_RUN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_SLICE_CONFIG) \
   WORK_HOME=$(TOP_ABSTRACT)/work NUM_CORES=1 \
-  RUN_SCRIPT=$(TOP_FLOW)/slice_abstract.tcl SLICE_ODB=$(TOP_SLICE_ODB) SLICE_SDC=$(TOP_SLICE_SDC)
+  RUN_SCRIPT=$(TOP_FLOW)/slice_abstract.tcl SLICE_ODB=$(TOP_SLICE_ODB) SLICE_SDC=$(TOP_SLICE_SDC) \
+  SLICE_SPEF=$(TOP_SLICE_SPEF)
 
 $(TOP_ABSTRACT)/otoro_slice.lef $(TOP_ABSTRACT)/otoro_slice_slow.lib &: \
     $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FLOW)/slice_abstract.tcl

@@ -3,7 +3,7 @@ design = "designs/otoro_cgra.json"
 
 [vars]
 variant = "base"
-abstract = "placed"
+abstract = "final"
 
 [files]
 synth = "build/otoro_cgra/$variant/synth.v"

@@ -17,11 +17,12 @@ sdc = ["constraints/otoro_slice.sdc"]
 # PORT BUDGETS
 # The slice's own share of each path to a neighbor or to the top. Hop ports get 0.22 T from an
 # input to a register and 0.68 T from a register to an output, north and south ports T/2 each way,
-# and scan ports 2.5 ns while shifting.
+# and scan ports 2.5 ns while shifting. Every input holds from +5 ps: a flop with no wire, less the
+# skew between slice clock pins (the derate of the whole tree is in this slice's own analysis).
 [[timing.port]]
 name = ["west_act_in*", "west_valid_in*", "west_tag_in*", "east_result_in*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.8]
+input_ns = [0.005, 0.8]
 
 [[timing.port]]
 name = ["east_act_out*", "east_valid_out*", "east_tag_out*", "west_result_out*"]
@@ -31,7 +32,7 @@ output_ns = [0.0, 0.3093]
 [[timing.port]]
 name = ["rst", "cfg_*", "loop_start", "loop_run", "iter_valid", "load_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.5333]
+input_ns = [0.005, 0.5333]
 
 [[timing.port]]
 name = ["result_*"]
@@ -41,7 +42,7 @@ output_ns = [0.0, 0.5333]
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["func"]
-input_ns = [0.0, 0.5333]
+input_ns = [0.005, 0.5333]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -51,7 +52,7 @@ output_ns = [0.0, 0.5333]
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["shift"]
-input_ns = [0.0, 2.5]
+input_ns = [0.005, 2.5]
 
 [[timing.port]]
 name = ["scan_out*"]

@@ -80,6 +80,11 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/pins.tcl
 export MAX_ROUTING_LAYER = M7
 
+# CLOCK TREE
+# The output FIFO's 25 clock gates each drive 129 flops, more than half of the top's registers.
+# Level balancing gives the gated and the free branches the same depth.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl

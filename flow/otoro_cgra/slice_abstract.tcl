@@ -27,8 +27,13 @@ close $sdc_out
 puts "slice abstract: dropped $dropped set_driving_cell lines from $::env(SLICE_SDC)"
 read_sdc $::env(ABSTRACT_SDC)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[env_var_exists_and_non_empty SLICE_SPEF]} {
+  read_spef $::env(SLICE_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 set_clock_latency -source 0 [all_clocks]

@@ -15,22 +15,16 @@ export ADDITIONAL_LIBS = $(OTORO_SRAM_LIBS)
 
 # FLOORPLAN
 # Height is fixed by the top (8 slices side by side on one row). The width is set for 53%
-# utilization (cells with taps, buffers and clock tree, plus macros, over the core), from the
-# slice placed at RF_DEPTH 6 with scan flops in (run record "Slice width at depth 6"):
-#   placed cells             3,151.4 um2  (23,295 cells, port and repair buffers and scan included)
-#   taps                        58.5 um2  (2,005)
-#   SRAM hold buffers           57.0 um2  (an estimate, to come with the clock tree)
-#   clock tree                  30.0 um2  (an estimate for about 2,900 sinks)
-#   macros                   3,241.5 um2  (2 x 702.2 + 280.9 + 1,556.1)
-#   total                    6,538.4 um2, over 0.53 = 12,337 um2 of core
-# The core is the die less 1.08 um at the south and 1.30 um at the north, which keeps 806 whole
-# rows (217.62 um) and every rail inside the die, and less two sites (0.108 um) at the west and east,
-# so that the M1 and M2 rails stop short of the edges and the supply pins stay on M6 alone. The
-# macros sit flush with the die's west edge. A core 12,337 / 217.62 = 56.69 um wide gives a die of
-# 56.91 um, on the site grid 1,054 sites (56.916 um). Placed, before the tree and hold buffers, the
-# slice then reads about 52.3%.
-export DIE_AREA = 0 0 56.916 220
-export CORE_AREA = 0.108 1.08 56.808 218.70
+# utilization of the routed slice (cells with taps, repair and hold buffers and the clock tree,
+# plus macros, over the core). The first routed slice (run record "First slice route and
+# sign-off") read 6,828 um2, 5.8% more than its placement, so the core needs 6,828 / 0.53 =
+# 12,883 um2. The core is the die less 1.08 um at the south and 1.30 um at the north, which keeps
+# 806 whole rows (217.62 um) and every rail inside the die, and less two sites (0.108 um) at the
+# west and east, so that the M1 and M2 rails stop short of the edges and the supply pins stay on
+# M6 alone. The macros sit flush with the die's west edge. A core 12,883 / 217.62 = 59.20 um wide
+# gives a die of 59.42 um, on the site grid 1,100 sites (59.4 um), and 53.0% at 6,828 um2.
+export DIE_AREA = 0 0 59.4 220
+export CORE_AREA = 0.108 1.08 59.292 218.70
 export FOOTPRINT_TCL = $(SLICE_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/post_floorplan.tcl
 

@@ -1,6 +1,4 @@
 # Scan flops are stitched into chains by location, after the swap in scan_swap.tcl.
-# Each chain runs north along the west part of its own column of flops and back south along the
-# east part, so that it starts and ends near the scan pins on the south edge.
 proc otoro_scan_location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -54,21 +52,32 @@ proc otoro_scan_net {name} {
   return $net
 }
 
-proc otoro_scan_stitch {chain_count order_file} {
-  set block [ord::get_db_block]
-
-  # SCAN FLOPS
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
-      lappend flops $inst
+# The clock port that reaches a flop's CLK pin through buffers, inverters and clock gates.
+proc otoro_scan_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} { set input [$cell findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
   }
-  set total [llength $flops]
-  if {$total < 2 * $chain_count} { error "scan stitch: only $total scan flops" }
+  error "scan stitch: no clock port found for [$inst getName]"
+}
 
-  # CHAINS BY COLUMN
-  # Columns by x, with lengths that differ by one flop at most.
+# Flops split into columns by x, with lengths that differ by one flop at most, each column a
+# chain that runs north along its west half and back south along its east half.
+proc otoro_scan_columns {flops chain_count} {
+  set block [ord::get_db_block]
+  set total [llength $flops]
   set by_x [lmap item [lsort -integer -index 0 [lmap inst $flops {
     list [lindex [otoro_scan_location $inst] 0] $inst
   }]] { lindex $item 1 }]
@@ -84,6 +93,45 @@ proc otoro_scan_stitch {chain_count order_file} {
     set south [otoro_scan_serpentine [lrange $column $half end] $band south]
     lappend chains [concat $north $south]
   }
+  return $chains
+}
+
+# chain_count chains on ports scan_in[first_port + chain] and scan_out[first_port + chain]. With
+# more than one clock port, no chain mixes them: each clock gets chains in proportion to its
+# flops, one at least.
+proc otoro_scan_stitch {chain_count order_file {first_port 0}} {
+  set block [ord::get_db_block]
+
+  # SCAN FLOPS BY CLOCK
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+      dict lappend domains [otoro_scan_clock $inst] $inst
+    }
+  }
+  set total 0
+  dict for {clock flops} $domains { incr total [llength $flops] }
+  if {$total < 2 * $chain_count} { error "scan stitch: only $total scan flops" }
+  if {[dict size $domains] > $chain_count} {
+    error "scan stitch: [dict size $domains] clocks for $chain_count chains"
+  }
+
+  # CHAINS BY COLUMN
+  set chains {}
+  set clocks {}
+  set left $chain_count
+  set remaining $total
+  foreach clock [lsort [dict keys $domains]] {
+    set flops [dict get $domains $clock]
+    set others [expr {[dict size $domains] - [llength [lsort -unique $clocks]] - 1}]
+    set count [expr {max(1, min($left - $others, int(round($left * [llength $flops] / double($remaining)))))}]
+    foreach members [otoro_scan_columns $flops $count] {
+      lappend chains $members
+      lappend clocks $clock
+    }
+    incr left -$count
+    incr remaining -[llength $flops]
+  }
 
   # STITCH
   # SDFH has QN only, so each flop takes the complement of the one before it. The shift
@@ -91,16 +139,17 @@ proc otoro_scan_stitch {chain_count order_file} {
   set stitched 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
-    set in_port [$block findBTerm "scan_in\[$chain\]"]
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set port [expr {$first_port + $chain}]
+    set in_port [$block findBTerm "scan_in\[$port\]"]
+    set out_port [$block findBTerm "scan_out\[$port\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
-      error "scan stitch: no port scan_in\[$chain\] or scan_out\[$chain\]"
+      error "scan stitch: no port scan_in\[$port\] or scan_out\[$port\]"
     }
 
     # input port buffer
     set in_net [$in_port getNet]
     if {[llength [$in_net getITerms]]} {
-      error "scan stitch: scan_in\[$chain\] already has loads"
+      error "scan stitch: scan_in\[$port\] already has loads"
     }
     set first [lindex $members 0]
     lassign [otoro_scan_location $first] x y
@@ -128,7 +177,7 @@ proc otoro_scan_stitch {chain_count order_file} {
     foreach iterm [$out_net getITerms] {
       set driver [$iterm getInst]
       if {![string match TIELO* [[$driver getMaster] getName]]} {
-        error "scan stitch: scan_out\[$chain\] is driven by [$driver getName], not a tie cell"
+        error "scan stitch: scan_out\[$port\] is driven by [$driver getName], not a tie cell"
       }
       odb::dbInst_destroy $driver
     }
@@ -178,17 +227,22 @@ proc otoro_scan_stitch {chain_count order_file} {
   # ORDER FILE
   file mkdir [file dirname $order_file]
   set out [open $order_file w]
-  puts $out "# Generated by flow/scripts/scan_stitch.tcl from the placed otoro_slice. Do not edit."
-  puts $out "# chain position instance, from scan_in to scan_out. Every SDFH flop inverts (SI to QN),"
-  puts $out "# and scan_out\[chain\] is the last flop's QN AND scan_en."
+  puts $out "# Generated by flow/scripts/scan_stitch.tcl from the placed [$block getName]. Do not edit."
+  puts $out "# port position instance, from scan_in\[port\] to scan_out\[port\]. Every SDFH flop inverts"
+  puts $out "# (SI to QN), and scan_out\[port\] is the last flop's QN AND scan_en."
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    puts $out "# scan_in\[[expr {$first_port + $chain}]\]: clock [lindex $clocks $chain],\
+      [llength [lindex $chains $chain]] flops"
+  }
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set position 0
     foreach inst [lindex $chains $chain] {
-      puts $out "$chain $position [$inst getName]"
+      puts $out "[expr {$first_port + $chain}] $position [$inst getName]"
       incr position
     }
   }
   close $out
   puts "scan stitch: $stitched flops on $chain_count chains of\
-    [join [lmap members $chains { llength $members }] {, }], order in $order_file"
+    [join [lmap members $chains clock $clocks { format "%d (%s)" [llength $members] $clock }] {, }],\
+    order in $order_file"
 }

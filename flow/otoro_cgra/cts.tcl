@@ -1,0 +1,17 @@
+# SCAN CHAINS
+# The top's own four chains, on scan_in[16] to [19]. The slices' chains pass through on [0] to [15].
+source $::env(OTORO_SCRIPTS)/scan_stitch.tcl
+otoro_scan_stitch 4 $::env(OTORO_SCAN_ORDER) 16
+detailed_placement
+utl::info FLW 12 "Placement violations [check_placement -verbose]."
+
+# SLICE CLOCK PINS
+# Left to the tree builder, the slices and the FIFO's clock gates shared one macro tree, and the
+# top's registers were delayed to match it, to 820 ps on average. The slices get a trunk of their
+# own after the tree is built.
+source $::env(OTORO_FLOW_DIR)/clock_trunk.tcl
+otoro_trunk_detach clk
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um. The tree is routed high, and M5 has 19.
+set_wire_rc -clock -layer M5

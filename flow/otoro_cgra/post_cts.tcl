@@ -1,0 +1,57 @@
+# LONG CLOCK WIRES
+# The tree builder left leaf wires of up to about 100 um in the north band, with 150 ps of slew at
+# SS on the load bus registers. This runs ahead of the trunk, which it would buffer too.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+
+# SLICE CLOCK TRUNK
+otoro_trunk_build clk BUFx12_ASAP7_75t_L
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the mean clock arrival at the registers, which the SDC reads only once
+# the tree is built. SDC_FILE is unset at this stage.
+set ::clock_tree_built 1
+source $::env(OTORO_TOP_SDC)
+
+# SCAN OUTPUT GATES
+# With scan_en free, the flow sees a port to port path through the scan_out gates that takes both
+# budgets and can't be met. Both sign-off modes hold scan_en by case analysis, and the tester
+# changes it only between shift and capture, never in a cycle that samples scan_out.
+set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+estimate_parasitics -placement
+
+# BALANCE
+otoro_trunk_balance BUFx12_ASAP7_75t_L $::env(OTORO_SLICE_VIEWS)/otoro_slice_slow.lib
+detailed_placement
+estimate_parasitics -placement
+
+# PORT REGISTERS
+# Registers on port paths go to leaves that arrive within 12.5 ps of their clock's mean, where one
+# lies within 50 um.
+source $::env(OTORO_SCRIPTS)/sram_clock.tcl
+source $::env(OTORO_SCRIPTS)/clock_report.tcl
+source $::env(OTORO_SCRIPTS)/clock_rehang.tcl
+otoro_clock_rehang clk 25.0 50.0
+otoro_clock_rehang axil_clk 25.0 50.0
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK ARRIVALS
+otoro_clock_figures
+report_clock_min_period
+report_checks -path_delay max -group_path_count 10 -format end
+
+# TIMING REPAIR
+# Setup at the slow corner and hold at the fast one, with scan_en and test_mode free.
+repair_timing_helper -setup
+repair_timing_helper -hold
+repair_timing_helper -hold
+detailed_placement
+optimize_mirroring
+utl::info FLW 12 "Placement violations [check_placement -verbose]."
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# SUPPLY
+source $::env(OTORO_SCRIPTS)/connect_supply.tcl
