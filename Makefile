@@ -131,7 +131,12 @@ check-scan:
 	  --chains $(SLICE_FINAL)/scan_chains.txt $(TOP_FINAL)/scan_chains.txt
 
 # PICTURES
-# The layout pictures in doc/images are generated from the placed databases.
+# The routed pictures in doc/images are the ones that the flow's final report draws of each level
+# (all layers, cells and routing). The placed ones come from flow/scripts/layout_picture.py.
+SLICE_REPORTS = build/otoro_slice/reports/asap7/otoro_slice/base
+TOP_REPORTS = build/otoro_cgra/orfs/reports/asap7/otoro_cgra
+
 pictures:
-	openroad -python -exit flow/scripts/layout_picture.py $(TOP_BUILD)/base/3_place.odb doc/images/otoro_cgra_placed.png 800
-	openroad -python -exit flow/scripts/layout_picture.py $(SLICE_OUT)/placed.odb doc/images/otoro_slice_placed.png 200
+	cp $(SLICE_REPORTS)/final_all.webp.png doc/images/otoro_slice_routed.png
+	cp $(TOP_REPORTS)/base/final_all.webp.png doc/images/otoro_cgra_routed.png
+	cp $(TOP_REPORTS)/narrow/final_all.webp.png doc/images/otoro_cgra_narrow_routed.png

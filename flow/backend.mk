@@ -42,6 +42,24 @@ slice-final: slice-route
 	cp -p $(SLICE_RESULTS)/6_final.spef $(SLICE_OUT)/final.spef
 	cp -p $(SLICE_RESULTS)/6_final.v $(SLICE_OUT)/final.v
 
+# ECO ON THE ROUTED SLICE
+# A scripted round on the routed database, in a variant of its own: long clock leaves are split
+# and the last hold misses get delay, then the changed nets are routed again, the report and GDS
+# are made, and the results replace the slice's final files. Slew in ps at SS, hold margin in ps.
+SLICE_ECO_VARIANT = $(SLICE_VARIANT)_eco
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/otoro_slice/$(SLICE_ECO_VARIANT)
+SLICE_ECO_ORFS = $(subst FLOW_VARIANT=$(SLICE_VARIANT) ,FLOW_VARIANT=$(SLICE_ECO_VARIANT) ,$(SLICE_ORFS)) \
+  OTORO_ECO_SLEW=62 OTORO_ECO_HOLD_MARGIN=6 GDS_ALLOW_EMPTY='fake.*'
+
+.PHONY: slice-eco
+slice-eco:
+	mkdir -p $(SLICE_ECO_RESULTS)
+	for kind in odb sdc spef; do cp -p $(SLICE_RESULTS)/6_final.$$kind $(SLICE_ECO_RESULTS)/6_0_routed.$$kind; done
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(OTORO_FLOW_ROOT)/flow/otoro_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp -p $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	$(SLICE_ECO_ORFS) do-6_report do-gds
+	for kind in odb gds sdc spef v; do cp -p $(SLICE_ECO_RESULTS)/6_final.$$kind $(SLICE_OUT)/final.$$kind; done
+
 # Timing at both corners, clock figures, area and Vt mix of one stage's database, for example
 # SLICE_REPORT_STAGE=6_final (read with its SPEF).
 SLICE_REPORT_STAGE ?= 4_cts

@@ -20,19 +20,21 @@ source $::env(OTORO_TOP_SDC)
 set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 estimate_parasitics -placement
 
-# BALANCE
-otoro_trunk_balance BUFx12_ASAP7_75t_L $::env(OTORO_SLICE_VIEWS)/otoro_slice_slow.lib
-detailed_placement
-estimate_parasitics -placement
-
-# PORT REGISTERS
-# Registers on port paths go to leaves that arrive within 12.5 ps of their clock's mean, where one
-# lies within 50 um.
+# EARLY LEAVES
+# The tree builder's tree spreads its registers over about 250 ps at SS, with the columns beside the
+# slices late and the east bands early. Leaves more than 25 ps ahead of the mean get up to three
+# buffers ahead of them.
 source $::env(OTORO_SCRIPTS)/sram_clock.tcl
 source $::env(OTORO_SCRIPTS)/clock_report.tcl
-source $::env(OTORO_SCRIPTS)/clock_rehang.tcl
-otoro_clock_rehang clk 25.0 50.0
-otoro_clock_rehang axil_clk 25.0 50.0
+source $::env(OTORO_SCRIPTS)/clock_level.tcl
+for {set round 0} {$round < 3} {incr round} {
+  otoro_clock_level clk 25.0 BUFx4_ASAP7_75t_L
+  otoro_clock_level axil_clk 25.0 BUFx4_ASAP7_75t_L
+  estimate_parasitics -placement
+}
+
+# BALANCE
+otoro_trunk_balance BUFx12_ASAP7_75t_L $::env(OTORO_SLICE_VIEWS)/otoro_slice_slow.lib
 detailed_placement
 estimate_parasitics -placement
 
