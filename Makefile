@@ -122,6 +122,11 @@ check-targets:
 	  --slice-db $(SLICE_FINAL)/final.odb --top-db $(TOP_FINAL)/final.odb \
 	  --slice-report $(SIGNOFF_OUT)/otoro_slice --top-report $(SIGNOFF_OUT)/otoro_cgra
 
+# Flat timing across the hierarchy, each corner in a session of its own, in both modes.
+check-flat:
+	checks/flat_timing.sh
+	checks/flat_timing.sh --mode shift
+
 # Every chain of both levels shifted through the routed netlists, the slice's chains at the top too.
 check-scan:
 	$(PYTHON) checks/scan_shift.py --level otoro_slice --db $(SLICE_FINAL)/final.odb \

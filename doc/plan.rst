@@ -172,6 +172,8 @@ The branches to the top's own flops are delayed to match the slices' internal in
 
 The trunk must lie in the part of the north band that the narrowed revision keeps.
 
+As built (run record "Top clock tree"), the slice pins are taken off ``clk`` before the tree builder runs, so that it builds only the top's own tree. The trunk is then an H-tree of 15 BUFx12 at 6 um above the slice pins, one beside each pin, then pairs, quads and a root. The eight pins arrive within 1 ps of each other, with 31 ps of slew at SS. The roots of the trunk, of the top's ``clk`` tree and of ``axil_clk`` are delayed until the mean arrivals at the slices' registers, the top's ``clk`` registers and its ``axil_clk`` registers lie within 20 ps of each other, and the leaves more than 25 ps ahead of the mean get up to three buffers. The top's own tree still spreads its registers over about 250 ps at SS, late in the west column, and its clock nets read far slower after global routing than the tree builder estimated, so the balance and the port-register skew are open.
+
 Memories
 --------
 
@@ -441,6 +443,11 @@ Take the input handshake of iteration *j* at edge *t*, the edge that ends step *
    * - largest declared latency
      - 24
      - the specification's limit
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b9ad013 ("Shorten the slice's hop and prefetch paths in the RTL"), the last commit that changed ``rtl/``. Both levels were built to GDS and signed off on it. A later RTL change must cite a report, a review finding or a failing test. The changes made after the freeze are in the model, the cases and the bench, which gained runs from random initial memory contents, and in the constraints and flow.
 
 Changes from the first plan
 ---------------------------
