@@ -75,6 +75,9 @@ slice-stage-report:
 # database of the same variant. The slice views come from TOP_SLICE_STAGE (final for a release).
 TOP_SLICE_GDS ?= $(TOP_ROOT)/build/otoro_slice/base/final.gds
 TOP_HOLD_MARGIN ?= 8
+# The last detailed-routing iteration, empty for the flow's own limit. The first routed top stopped
+# after iteration 2 (TOP_ROUTE_ITERATIONS=2), which took about 14 minutes an iteration.
+TOP_ROUTE_ITERATIONS ?=
 
 top_backend = $(call top_run,$(1)) \
   PRE_CTS_TCL=$(TOP_FLOW)/cts.tcl POST_CTS_TCL=$(TOP_FLOW)/post_cts.tcl SKIP_CTS_REPAIR_TIMING=1 \
@@ -91,16 +94,19 @@ top-cts$(2):
 	$$(call top_backend,$(1)) cts
 	cp -p $$(TOP_RESULTS)/$(1)/4_cts.odb $$(TOP_RESULTS)/$(1)/4_cts.sdc $$(TOP_BUILD)/$(1)/
 
+# Global routing is the top's own step (flow/otoro_cgra/global_route.tcl), and the later steps run
+# by name, since the flow's route and finish targets would run its global route again.
 top-grt$(2): top-cts$(2)
-	$$(call top_backend,$(1)) grt
+	$$(call top_backend,$(1)) RUN_SCRIPT=$$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	cp -p $$(TOP_RESULTS)/$(1)/5_1_grt.odb $$(TOP_BUILD)/$(1)/
 
 top-route$(2): top-grt$(2)
-	$$(call top_backend,$(1)) route
+	$$(call top_backend,$(1)) $$(if $$(TOP_ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$$(TOP_ROUTE_ITERATIONS)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp -p $$(TOP_RESULTS)/$(1)/5_route.odb $$(TOP_BUILD)/$(1)/
 
 top-final$(2): top-route$(2)
-	$$(call top_backend,$(1)) finish
+	$$(call top_backend,$(1)) do-finish do-gds
 	for kind in odb gds v sdc spef; do cp -p $$(TOP_RESULTS)/$(1)/6_final.$$$$kind $$(TOP_BUILD)/$(1)/final.$$$$kind; done
 endef
 

@@ -136,3 +136,33 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - 2,184 (router), 80 (deck, 36 of 132 windows)
      - 6,828 (54%)
      - "First slice route and sign-off"
+   * - base, 59.4 um
+     - slice
+     - GDS; sign-off
+     - +1.1 (sign-off, SS)
+     - 0.0
+     - -1.5 ps at FF, 2 endpoints
+     - 0
+     - 0 (router); deck passes
+     - 6,807 (52.85%)
+     - "Slice at 59.4 um to GDS and sign-off"
+   * - base_eco
+     - slice
+     - ECO round; the reroute was stopped after 21 iterations, unconverged
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 196 (router)
+     - not measured
+     - "Slice at 59.4 um to GDS and sign-off"
+   * - base, tree and trunk
+     - top
+     - GDS (routing stopped after 3 iterations); sign-off without the deck
+     - -150.8 (sign-off, SS)
+     - 203 endpoints
+     - -217.2 ps at FF, 3,168 endpoints
+     - 16 tracks (slice 6 edges), routed with congestion allowed
+     - 610 (router)
+     - 4,486 of cells, 78.2% with the slices
+     - "Top to GDS and sign-off"

@@ -69,4 +69,9 @@ Sign-off
 
 Gate-level simulation now passes every run on both netlists from every start (see the record "Gate-level runs that read unwritten memory words"), and so do LVS, DRC, routing, equivalence, crossings and IR (VDD 1.19%, VSS 0.74%, limit 2%). Power on the workload is 42.9 mW at TT, 34.2 mW of it in the macros (typical views only, so an estimate). Port registers sit within 29.1 ps of the mean (limit 53.3 ps).
 
-Not run here: antenna (the kit has none), the levels and faults checks (nothing to judge at this level).
+Not run here: antenna (the kit has none), the levels and faults checks (nothing to judge at this level). A second whole run with ``--record`` gave the same verdict and figures and wrote the slice's rows of ``runs/signoff.csv``. The scan shift simulation passes on the routed netlist (both chains, 3,110 clocks), and ``checks/targets.py`` reads 52.85% utilization (53 +- 1) and 0.71% SLVT.
+
+ECO round
+---------
+
+``make slice-eco`` runs ``flow/otoro_slice/eco.tcl`` on the routed database in a variant of its own (``base_eco``). It split the two leaves whose sinks read over 62 ps of slew at SS (``clknet_leaf_0`` and ``clknet_leaf_41``, half of each leaf's sinks onto a second BUFx24 on the same input) and added 19 hold buffers where FF hold was under 6 ps on placement parasitics, with every other cell locked. The wires of the 23 nets that changed were removed and the incremental global route was ended, but the detailed router then took up every net of the slice again (its track assignment covered 120,516 vertical wires), and on 4 threads it went 1,151, 551, 421, 341, 316, 283, 236, ... 192, 1,341, 385, 234, 196 violations over 21 iterations in 75 minutes. We stopped it there. The slice's final files are the ones before the ECO, and the two misses stand in ``signoff/pending``. Next time the round should route only the changed nets, or the fixes should go into the flow's own steps before routing.
