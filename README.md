@@ -25,11 +25,11 @@ Figures come from the runs named in `runs/` (the table is `runs/index.rst`), on 
 | throughput | 32 MACs per cycle | 32 | bench run `workload` |
 | latency | at most 24 cycles, the same for every vector | 19 cycles, spread 0 | bench run `workload` |
 | size | about 207,000 placed cells | 190,974 logic cells at both levels (sign-off, buffers and ties aside); 245,274 routed standard cells with the repair and tree buffers (207,200 placed) | sign-off runs |
-| narrowed revision | 5% of the height to the north; pins kept | 12.96 um strip (5.04%); __NARROW__ | "Top to GDS and sign-off" |
+| narrowed revision | 5% of the height to the north; pins kept | 12.96 um strip (5.04%); pins compared equal with the base revision (103 north pins in order and x, 240 west, east and south pins exact); routed and signed off, setup -125.5 ps, hold -187.5 ps, IR 9.8% | "Top to GDS and sign-off" |
 | verification | bench, coverage 90%, mutants | twelve runs pass on RTL from zeros, three random starts and all ones, and on both slice netlists; coverage 100% lines and branches at both levels; mutants 29/30 and 19/20 (slice) | sign-off runs, CI |
 | scan | 20 chains, shift through every chain | slice: 2 chains of 1,427 and 1,426 shift on the routed netlist; top all 20 chains shift on the routed netlists of both levels | `checks/scan_shift.py` |
 | flat timing | the hops and the activation link at SS and FF | east hops +79 ps setup and +42 ps hold or better, west hops +92 and +98; activation link -26.4 ps setup; top paths -220.7 ps setup and -217.2 ps hold | `checks/flat_timing.sh` |
-| sign-off | SIGNOFF PASS at every level | slice FAIL (slack and clocks, listed as pending); top __TOP_VERDICT__ | sign-off runs |
+| sign-off | SIGNOFF PASS at every level | slice FAIL (slack and clocks, listed as pending); top FAIL in both revisions (every check but the deck: 20 passed, 9 failed, all listed as pending); the deck on the base top's GDS was still running when these figures were written | sign-off runs |
 
 ## Status
 
@@ -44,6 +44,11 @@ Closed:
 Open:
 - nothing is signed off. The slice misses hold by 1.5 ps on two endpoints and clock-pin slew by 3.1 ps on three pins. A scripted ECO round on the routed slice (`make slice-eco`) makes the fixes, but its reroute did not converge in the time given to it (record "Slice at 59.4 um to GDS and sign-off")
 - the top's clock tree: the top's own tree spreads its registers over about 250 ps and reads far slower once routed than when it was built, so setup, hold and the port-register skew fail at the top by large amounts (records "Top clock tree" and "Top to GDS and sign-off")
+- the top's power grid: 8.3% of static IR drop on VDD (9.8% narrowed) against the top's 1%, worst in the north band between the slice tops and the M7 straps
+- the top's detailed routing was stopped after three iterations (610 violations, 487 narrowed), which leaves routing, DRC and LVS shorts to fix
+- the slice clock pins of slices 3 and 4, on either side of the trunk's root, read 19.7 ps apart at SS once routed (plan: 15 ps)
+- the AXI4-Lite port's five constant outputs and 13 unread inputs are not yet listed as allowed in `signoff/otoro_cgra.toml`
+- the top's sign-off ran in two parts for time, so `runs/signoff.csv` holds only the slice's row; `make signoff` has not been run end to end from a clean checkout, and the deck has not run on the narrowed top
 - every miss stands in `signoff/pending` with its figure
 - the hand-off views are built (GDS, slice LEF and Liberty for each corner in a session of its own, netlists, SPEF, SDC) but not released, since nothing is signed off
 
