@@ -71,6 +71,8 @@ Flat timing, base revision
 
 The slice clock pins split at the trunk's root between slices 3 and 4, and that pair reads 19.7 ps apart at SS and 16.5 ps at FF once routed (plan: 15 ps), the only neighbour pair over. The hop paths themselves hold with 40 ps or more at FF and meet setup with 79 ps or more, so the slice budgets hold in the flat design. Registers arrive over a spread of 340 ps at SS.
 
+In the shift mode (10 ns) every group meets setup by 6.8 ns or more, and hold at FF fails in the same places as in the functional mode: -199.8 ps from ``m_axis_tready`` into the output FIFO's count and -114.3 ps on the south result bus. Each corner took about 4 minutes and 3.8 GB.
+
 Other checks, base revision
 ---------------------------
 
