@@ -87,6 +87,6 @@ What failed and why
 - IR drop at the top: 8.3% on VDD and 7.8% on VSS (limit 1%), worst at a buffer in the north band between the slice tops and the M7 straps. The top's grid needs straps over the north band.
 - Routing, DRC and LVS shorts: detailed routing was stopped after three iterations.
 - Electrical: the four ``scan_out`` buffers sit at the pins, far from the last flops, and read up to 905 ps of slew; one deskew flop drives 49 fF (limit 46).
-- Structure: five constant outputs and 13 unread inputs of the AXI4-Lite port (address bits 1 and 0, reserved data bits, the response's low bit) are not yet listed as allowed.
+- Structure: five constant outputs and 13 unread inputs of the AXI4-Lite port (address bits 1 and 0, the write data above bit 23 and its strobe, reserved read bits, the responses' low bit). They are now listed under [[allow]] with their reasons, and a structure-only run on the same netlist passes them (``--out build/signoff/otoro_cgra.structure``).
 
 Not run: DRC on the narrowed revision, for time. Everything above stands in ``signoff/pending`` with its figure.

@@ -47,3 +47,24 @@ scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets at the pins, each released through its own two-flop synchronizer"
+
+# AXI4-LITE PORT
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words at word addresses, so address bits 1 and 0 are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no writable field lies above bit 23, so the top byte of a write and its strobe are not stored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the port answers OKAY (00) or SLVERR (10) only"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "no register has a field in bits 28, 29 or 31, which read as 0"

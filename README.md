@@ -47,7 +47,6 @@ Open:
 - the top's power grid: 8.3% of static IR drop on VDD (9.8% narrowed) against the top's 1%, worst in the north band between the slice tops and the M7 straps
 - the top's detailed routing was stopped after three iterations (610 violations, 487 narrowed), which leaves routing, DRC and LVS shorts to fix
 - the slice clock pins of slices 3 and 4, on either side of the trunk's root, read 19.7 ps apart at SS once routed (plan: 15 ps)
-- the AXI4-Lite port's five constant outputs and 13 unread inputs are not yet listed as allowed in `signoff/otoro_cgra.toml`
 - the top's sign-off ran in two parts for time, so `runs/signoff.csv` holds only the slice's row; `make signoff` has not been run end to end from a clean checkout, and the deck has not run on the narrowed top
 - every miss stands in `signoff/pending` with its figure
 - the hand-off views are built (GDS, slice LEF and Liberty for each corner in a session of its own, netlists, SPEF, SDC) but not released, since nothing is signed off
