@@ -69,7 +69,7 @@ Sign-off
 
 Gate-level simulation now passes every run on both netlists from every start (see the record "Gate-level runs that read unwritten memory words"), and so do LVS, DRC, routing, equivalence, crossings and IR (VDD 1.19%, VSS 0.74%, limit 2%). Power on the workload is 42.9 mW at TT, 34.2 mW of it in the macros (typical views only, so an estimate). Port registers sit within 29.1 ps of the mean (limit 53.3 ps).
 
-Not run here: antenna (the kit has none), the levels and faults checks (nothing to judge at this level). A second whole run with ``--record`` gave the same verdict and figures and wrote the slice's rows of ``runs/signoff.csv``. The scan shift simulation passes on the routed netlist (both chains, 3,110 clocks), and ``checks/targets.py`` reads 52.85% utilization (53 +- 1) and 0.71% SLVT.
+Not run here: antenna (the kit has none), the levels and faults checks (nothing to judge at this level). A second whole run with ``--record`` gave the same verdict and figures and wrote the slice's rows of ``runs/signoff.csv``. Both runs started before the two misses went into ``signoff/pending``; a clocks-only run since (``--out build/signoff/pending_check_clocks``) reads the slew items as open. The scan shift simulation passes on the routed netlist (both chains, 3,110 clocks), and ``checks/targets.py`` reads 52.85% utilization (53 +- 1) and 0.71% SLVT.
 
 ECO round
 ---------
