@@ -55,5 +55,5 @@ The first global route with the clock on M2 to M7 read -355 ps of setup (``u_loa
 Open
 ----
 
-- Port registers of the west column arrive up to 140 ps after the mean at SS (sign-off's bar: 30 ps). Their leaves are late because the tree reaches the west column last. A tree with its own branch for each column is the next step.
+- Port registers of the west column arrive up to 140 ps after the mean at SS (sign-off's bar: 5% of the period, 53.3 ps). Their leaves are late because the tree reaches the west column last. A tree with its own branch for each column is the next step.
 - After the tree the repair inserted 1,079 hold buffers in the first trial, most on scan paths between early and late leaves.

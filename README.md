@@ -12,21 +12,21 @@ Figures come from the runs named in `runs/` (the table is `runs/index.rst`), on 
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk`, setup at SS | 937.5 MHz, no violation | slice +1.1 ps (sign-off); top top -150.8 ps on 203 of 14,107 endpoints (sign-off, base) | "Slice at 59.4 um to GDS and sign-off", "Top to GDS and sign-off" |
-| hold at FF | no violation | slice -1.5 ps on 2 endpoints; top top -217.2 ps, up to 3,168 endpoints, most on scan paths | the same |
+| clock `clk`, setup at SS | 937.5 MHz, no violation | slice +1.1 ps (sign-off); top -150.8 ps on 203 of 14,107 endpoints (sign-off, base) | "Slice at 59.4 um to GDS and sign-off", "Top to GDS and sign-off" |
+| hold at FF | no violation | slice -1.5 ps on 2 endpoints; top -217.2 ps, up to 3,168 endpoints, most on scan paths | the same |
 | clock `axil_clk` | 468.75 MHz, divided from `clk`, synchronous | timed with `clk` at the top; balanced to `clk` by root delays | "Top clock tree" |
 | clock skew and slew | neighbouring slice pins within 15 ps; clock-pin slew 60 ps at TT | slice pins within 1 ps at SS (flow); slice slew 63.1 ps on 3 pins; top neighbouring slice pins 19.7 ps apart at SS between slices 3 and 4 once routed (flat timing), within 1 ps elsewhere; top slew 38.4 ps | "Top clock tree" |
-| port registers | within 30 ps of the mean (ASAP7 bar) | slice 29.1 ps; top top 175 ps | sign-off runs |
+| port registers | within 5% of the period of the mean (53.3 ps, sign-off's bar) | slice 29.1 ps; top 175 ps | sign-off runs |
 | slice utilization | 53% | 52.85% routed (`checks/targets.py`) | "Slice at 59.4 um to GDS and sign-off" |
 | channels between slices | at most 12 um | seven of 10.008 um | `checks/targets.py channels` |
-| routing layers | slices M1-M6, top M1-M7 | sign-off routing checks pass at the slice; top the top's detailed routing was stopped after 3 iterations with 610 violations | sign-off runs |
-| SLVT share | at most 25% at each level | slice 0.71%, top top 0.81% | `checks/targets.py slvt` |
-| static IR drop | at most 3% per rail, 2% slice and 1% top | slice VDD 1.19%, VSS 0.74%; top top VDD 8.3%, VSS 7.8%; added 9.5% and 8.5% | sign-off runs, `checks/targets.py ir` |
+| routing layers | slices M1-M6, top M1-M7 | sign-off routing checks pass at the slice; the top's detailed routing was stopped after 3 iterations with 610 violations | sign-off runs |
+| SLVT share | at most 25% at each level | slice 0.71%, top 0.81% | `checks/targets.py slvt` |
+| static IR drop | at most 3% per rail, 2% slice and 1% top | slice VDD 1.19%, VSS 0.74%; top VDD 8.3%, VSS 7.8%; added 9.5% and 8.5% | sign-off runs, `checks/targets.py ir` |
 | throughput | 32 MACs per cycle | 32 | bench run `workload` |
 | latency | at most 24 cycles, the same for every vector | 19 cycles, spread 0 | bench run `workload` |
 | size | about 207,000 placed cells | 190,974 logic cells at both levels (sign-off, buffers and ties aside); 245,274 routed standard cells with the repair and tree buffers (207,200 placed) | sign-off runs |
 | narrowed revision | 5% of the height to the north; pins kept | 12.96 um strip (5.04%); pins compared equal with the base revision (103 north pins in order and x, 240 west, east and south pins exact); routed and signed off, setup -125.5 ps, hold -187.5 ps, IR 9.8% | "Top to GDS and sign-off" |
-| verification | bench, coverage 90%, mutants | twelve runs pass on RTL from zeros, three random starts and all ones, and on both slice netlists; coverage 100% lines and branches at both levels; mutants 29/30 and 19/20 (slice) | sign-off runs, CI |
+| verification | bench, coverage 90%, mutants | twelve runs pass on RTL from zeros, three random starts and all ones, and on the synthesized and routed netlists of both levels; coverage 100% lines and branches at both levels; mutants 29/30 and 19/20 (slice), 28/30 and 18/20 (top) | sign-off runs, CI |
 | scan | 20 chains, shift through every chain | slice: 2 chains of 1,427 and 1,426 shift on the routed netlist; top all 20 chains shift on the routed netlists of both levels | `checks/scan_shift.py` |
 | flat timing | the hops and the activation link at SS and FF | east hops +79 ps setup and +42 ps hold or better, west hops +92 and +98; activation link -26.4 ps setup; top paths -220.7 ps setup and -217.2 ps hold | `checks/flat_timing.sh` |
 | sign-off | SIGNOFF PASS at every level | slice FAIL (slack and clocks, listed as pending); top FAIL in both revisions (every check but the deck: 20 passed, 9 failed, all listed as pending); the deck on the base top's GDS was still running when these figures were written | sign-off runs |
