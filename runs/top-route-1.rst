@@ -89,4 +89,4 @@ What failed and why
 - Electrical: the four ``scan_out`` buffers sit at the pins, far from the last flops, and read up to 905 ps of slew; one deskew flop drives 49 fF (limit 46).
 - Structure: five constant outputs and 13 unread inputs of the AXI4-Lite port (address bits 1 and 0, the write data above bit 23 and its strobe, reserved read bits, the responses' low bit). They are now listed under [[allow]] with their reasons, and a structure-only run on the same netlist passes them (``--out build/signoff/otoro_cgra.structure``).
 
-Not run: DRC on the narrowed revision, for time. Everything above stands in ``signoff/pending`` with its figure.
+The deck (``--only drc``, 307 windows on 3 threads) was still running on the base top's GDS when this record was written, with 218 windows done after 54 minutes, and has no result here. It did not run on the narrowed revision. Everything above stands in ``signoff/pending`` with its figure.
