@@ -29,7 +29,7 @@ Figures come from the runs named in `runs/` (the table is `runs/index.rst`), on 
 | verification | bench, coverage 90%, mutants | twelve runs pass on RTL from zeros, three random starts and all ones, and on the synthesized and routed netlists of both levels; coverage 100% lines and branches at both levels; mutants 29/30 and 19/20 (slice), 28/30 and 18/20 (top) | sign-off runs, CI |
 | scan | 20 chains, shift through every chain | slice: 2 chains of 1,427 and 1,426 shift on the routed netlist; top all 20 chains shift on the routed netlists of both levels | `checks/scan_shift.py` |
 | flat timing | the hops and the activation link at SS and FF | east hops +79 ps setup and +42 ps hold or better, west hops +92 and +98; activation link -26.4 ps setup; top paths -220.7 ps setup and -217.2 ps hold | `checks/flat_timing.sh` |
-| sign-off | SIGNOFF PASS at every level | slice FAIL (slack and clocks, listed as pending); top FAIL in both revisions (every check but the deck: 20 passed, 9 failed, all listed as pending); the deck on the base top's GDS was still running when these figures were written | sign-off runs |
+| sign-off | SIGNOFF PASS at every level | slice FAIL (slack and clocks, listed as pending); top FAIL in both revisions (every check but the deck: 20 passed, 9 failed, all listed as pending); the deck on the base top's GDS fails 4 rules with 21 markers, also pending | sign-off runs |
 
 ## Status
 
@@ -47,7 +47,7 @@ Open:
 - the top's power grid: 8.3% of static IR drop on VDD (9.8% narrowed) against the top's 1%, worst in the north band between the slice tops and the M7 straps
 - the top's detailed routing was stopped after three iterations (610 violations, 487 narrowed), which leaves routing, DRC and LVS shorts to fix
 - the slice clock pins of slices 3 and 4, on either side of the trunk's root, read 19.7 ps apart at SS once routed (plan: 15 ps)
-- the top's sign-off ran in two parts for time, so `runs/signoff.csv` holds only the slice's row; `make signoff` has not been run end to end from a clean checkout, and the deck has not run on the narrowed top
+- the top's sign-off ran in two parts for time, so `runs/signoff.csv` holds only the slice's row; `make signoff` has not been run end to end from a clean checkout, and the deck has not run on the narrowed top (it fails 4 rules with 21 markers on the base top)
 - every miss stands in `signoff/pending` with its figure
 - the hand-off views are built (GDS, slice LEF and Liberty for each corner in a session of its own, netlists, SPEF, SDC) but not released, since nothing is signed off
 
