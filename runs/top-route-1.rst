@@ -89,4 +89,4 @@ What failed and why
 - Electrical: the four ``scan_out`` buffers sit at the pins, far from the last flops, and read up to 905 ps of slew; one deskew flop drives 49 fF (limit 46).
 - Structure: five constant outputs and 13 unread inputs of the AXI4-Lite port (address bits 1 and 0, the write data above bit 23 and its strobe, reserved read bits, the responses' low bit). They are now listed under [[allow]] with their reasons, and a structure-only run on the same netlist passes them (``--out build/signoff/otoro_cgra.structure``).
 
-The deck (``--only drc --out build/signoff/otoro_cgra.drc``, 307 windows on 3 threads, 76 minutes) failed 4 of its rules on the base top's GDS with 21 markers: M4.S.2 (8), V4.S (4) and V5.S (7) at the unfinished routes, and V6.S (2) in the grid's via arrays of the east column, for which sign-off suggests a wider ``add_pdn_connect -cut_pitch``. The slices' own windows are clean. It did not run on the narrowed revision. Everything above stands in ``signoff/pending`` with its figure.
+The deck (``--only drc --out build/signoff/otoro_cgra.drc``, 307 windows on 3 threads, 76 minutes) failed 4 of its rules on the base top's GDS with 21 markers: M4.S.2 (8), V4.S (4) and V5.S (7) at the unfinished routes, and V6.S (2) in the grid's via arrays of the east column, for which sign-off suggests a wider ``add_pdn_connect -cut_pitch``. It did not run on the narrowed revision. Everything above stands in ``signoff/pending`` with its figure.
