@@ -236,3 +236,43 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - 0 (router)
      - not measured
      - "Release run 2"
+   * - ``clk1``, ``clk2``, ``int1``
+     - top
+     - clock tree and global route from release run 2's netlist
+     - ``int1`` base -15.8 after repair (global route, SS)
+     - -44.2
+     - ``int1`` base -2.3 ps at FF, 99 hold buffers
+     - 0
+     - not run
+     - not measured
+     - "Top clock structure"
+   * - release run 2's clock-tree databases, rerouted
+     - top
+     - global route without ``-allow_congestion``, both revisions
+     - not read
+     - not read
+     - not read
+     - 0, before and after the repairs
+     - not run
+     - unchanged
+     - "Top global route at the slice edges"
+   * - release run 2's databases, grids rebuilt
+     - top
+     - power grid only; static IR drop
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - unchanged; worst drop 0.45% or less on both rails
+     - "Top IR drop"
+   * - slice with the strap vias on the tracks
+     - slice
+     - GDS (working checkout at 5904e54 with the grid change); not signed off
+     - not read
+     - not read
+     - not run
+     - 0
+     - 0 (router, after 14 iterations)
+     - not read
+     - "Slice detailed routing with the strap vias on the tracks"
