@@ -10,21 +10,30 @@ set corner $::env(CORNERS)
 
 read_db $::env(SLICE_ODB)
 
-# CONSTRAINTS WITHOUT DRIVERS
-# write_timing_model would count the driving cell of the clock port into every arc.
+# CONSTRAINTS WITHOUT DRIVERS OR PORT DELAYS
+# write_timing_model would count the driving cell of the clock port into every arc. It sets the
+# port delays aside anyway, and the check arcs below give the inputs delays of their own.
 set sdc_in [open $::env(SLICE_SDC)]
 set sdc_out [open $::env(ABSTRACT_SDC) w]
 set dropped 0
+set port_delays 0
+set command ""
 while {[gets $sdc_in line] >= 0} {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
+  append command $line \n
+  if {[string index $line end] eq "\\"} continue
+  if {[regexp {^\s*set_driving_cell\M} $command]} {
     incr dropped
-    continue
+  } elseif {[regexp {^\s*set_(input|output)_delay\M} $command]} {
+    incr port_delays
+  } else {
+    puts -nonewline $sdc_out $command
   }
-  puts $sdc_out $line
+  set command ""
 }
+puts -nonewline $sdc_out $command
 close $sdc_in
 close $sdc_out
-puts "slice abstract: dropped $dropped set_driving_cell lines from $::env(SLICE_SDC)"
+puts "slice abstract: dropped $dropped set_driving_cell and $port_delays port delay lines from $::env(SLICE_SDC)"
 read_sdc $::env(ABSTRACT_SDC)
 
 if {[env_var_exists_and_non_empty SLICE_SPEF]} {
@@ -39,6 +48,156 @@ if {[env_var_exists_and_non_empty SLICE_SPEF]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $::env(ABSTRACT_LIB)
+
+# CHECK ARCS
+# write_timing_model leaves the derates aside and times every input from an ideal edge, into one
+# number a check, and the top derates no check arc. Each input's setup and hold are therefore
+# timed again, derated, at each of these slews (ps) and written as a table over the data pin's slew.
+if {[llength [all_clocks]] != 1} {
+  error "slice abstract: the check arcs are timed against one clock, not [llength [all_clocks]]"
+}
+set clock [lindex [all_clocks] 0]
+set period [get_property $clock period]
+set data_inputs [all_inputs -no_clocks]
+set check_slews {0 10 20 40 80 160 320}
+
+set_clock_uncertainty 0 $clock
+set_input_delay 0 -clock $clock $data_inputs
+set margins {}
+foreach slew $check_slews {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    foreach {check side} {setup max hold min} {
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${side}_$edge]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+        dict lappend margins [list [get_full_name $port] $check $edge] \
+          [expr {$check eq "setup" ? $period - $slack : -$slack}]
+      }
+    }
+  }
+}
+
+# EARLIEST CLOCK TO OUTPUT
+# The model gives each output its latest clock-to-output delay, which the top reads for hold too.
+# A second arc carries the earliest, underated as the model is. Without input delays the paths
+# from the inputs are unclocked, so only register paths are counted.
+unset_input_delay -clock $clock $data_inputs
+set_input_transition 0 $data_inputs
+unset_timing_derate
+sta::worst_slack_cmd max
+set earlier {}
+foreach port [all_outputs] {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  foreach edge {rise fall} {
+    set arrivals {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![string match *unclocked* [$path tag]]} { dict lappend arrivals $side [sta::time_sta_ui [$path arrival]] }
+      }
+      $paths finish
+    }
+    if {[dict exists $arrivals min] && [dict exists $arrivals max]} {
+      dict set earlier [list [get_full_name $port] $edge] \
+        [expr {[tcl::mathfunc::min {*}[dict get $arrivals min]] - [tcl::mathfunc::max {*}[dict get $arrivals max]]}]
+    }
+  }
+}
+
+proc check_group {pin type related} {
+  set check [dict get {setup_rising setup hold_rising hold} $type]
+  set lines [list "      timing() \{" $related "        timing_type : $type;"]
+  set found 0
+  foreach edge {rise fall} {
+    set key [list $pin $check $edge]
+    if {![dict exists $::margins $key]} continue
+    set values [dict get $::margins $key]
+    if {[llength $values] != [llength $::check_slews]} {
+      error "slice abstract: $pin has a $check margin at [llength $values] of [llength $::check_slews] slews"
+    }
+    incr found
+    lappend lines "        ${edge}_constraint(check_slew) \{" \
+      "          index_1(\"[join [lmap slew $::check_slews { format %.5f $slew }] {, }]\");" \
+      "          values(\"[join [lmap value $values { format %.5f $value }] {, }]\");" \
+      "        \}"
+  }
+  if {!$found} { error "slice abstract: the model has a $check arc at $pin, which timed no $check check" }
+  return [concat $lines [list "      \}"]]
+}
+
+# The same group with each cell_rise and cell_fall value moved earlier. The reader keeps only one
+# of two groups that agree in pins, role and conditions, so this one gets an SDF condition.
+proc earliest_group {pin block} {
+  set lines {}
+  set edge ""
+  foreach line $block {
+    if {[regexp {^(\s*)timing_type : rising_edge;} $line -> indent]} {
+      lappend lines $line "${indent}sdf_cond : \"earliest\";"
+      continue
+    }
+    regexp {^\s*cell_(rise|fall)\(} $line -> edge
+    if {[regexp {^\s*(rise|fall)_transition\(} $line]} { set edge "" }
+    if {$edge ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+      set shift [dict get $::earlier [list $pin $edge]]
+      set numbers [join [lmap value [split $numbers ,] { format %.5f [expr {[string trim $value] + $shift}] }] ,]
+      set line $head$numbers$tail
+    }
+    lappend lines $line
+  }
+  return $lines
+}
+
+# REWRITTEN LIBERTY
+set stream [open $::env(ABSTRACT_LIB)]
+set text [read $stream]
+close $stream
+set lines {}
+set pin ""
+set block {}
+set depth 0
+set template_done 0
+set rewritten 0
+set second_arcs 0
+foreach line [split [string trimright $text \n] \n] {
+  if {$depth} {
+    lappend block $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth} continue
+    regexp {timing_type : (\w+);} [join $block \n] -> type
+    if {$type in {setup_rising hold_rising}} {
+      lappend lines {*}[check_group $pin $type [lsearch -inline $block {*related_pin*}]]
+      incr rewritten
+    } elseif {[regexp {^(setup|hold|recovery|removal)_} $type]} {
+      error "slice abstract: the model has a $type arc at $pin, which the check arcs do not time"
+    } elseif {$type eq "rising_edge" && [dict exists $earlier [list $pin rise]] && [dict exists $earlier [list $pin fall]]} {
+      lappend lines {*}$block {*}[earliest_group $pin $block]
+      incr second_arcs
+    } else {
+      lappend lines {*}$block
+    }
+    continue
+  }
+  if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+    set block [list $line]
+    set type ""
+    set depth 1
+    continue
+  }
+  if {!$template_done && [regexp {^\s*(lu_table_template|type|cell)\s*\(} $line]} {
+    lappend lines "  lu_table_template(check_slew) \{" "    variable_1 : constrained_pin_transition;" \
+      "    index_1(\"[join [lmap slew $check_slews { format %.5f $slew }] {, }]\");" "  \}"
+    set template_done 1
+  }
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  lappend lines $line
+}
+if {$depth || !$template_done} { error "slice abstract: $::env(ABSTRACT_LIB) not understood" }
+set stream [open $::env(ABSTRACT_LIB) w]
+puts $stream [join $lines \n]
+close $stream
+puts "slice abstract: $rewritten check arcs derated over [llength $check_slews] slews, $second_arcs outputs with an earliest arc"
 
 # PHYSICAL VIEW
 if {[env_var_exists_and_non_empty ABSTRACT_LEF]} {

@@ -44,3 +44,10 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(SLICE_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/post_detail_place.tcl
+
+# SLEW
+# repair_design keeps each net's estimated slew 20% under the limit (320 ps), at placement and again
+# on the global routes. The scan-enable leaves that reach the bank registers beside the macros were
+# estimated at up to 321.8 ps on the global routes and came out of detailed routing at 361.5 ps on
+# 49 pins (release run 3), so repair to the limit itself left no room for the detailed routes.
+export SLEW_MARGIN = 20
