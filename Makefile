@@ -99,7 +99,7 @@ TOP_FINAL = build/otoro_cgra/base
 
 .PHONY: signoff release release-slice release-top release-top-base release-top-narrow \
   signoff-slice signoff-top signoff-top-base signoff-top-narrow own-checks own-layout-checks \
-  check-targets check-scan check-flat
+  check-targets check-scan check-flat check-correlation
 
 # The layout checks of the project's own run beside the top's sign-off; the targets check reads
 # the sign-off reports, so it comes last.
@@ -172,6 +172,11 @@ check-targets:
 # Flat timing across the hierarchy, each corner in a session of its own, in both modes.
 check-flat:
 	status=0; checks/flat_timing.sh || status=1; checks/flat_timing.sh --mode shift || status=1; exit $$status
+
+# The slice views against flat timing, port group by port group, at SS and FF in functional mode
+# (checks/correlation.sh). Not part of make signoff: its rows go into the release record.
+check-correlation:
+	checks/correlation.sh
 
 # Every chain of both levels shifted through the routed netlists, the slice's chains at the top too.
 check-scan:

@@ -8,14 +8,16 @@ mode=func
 corners="slow fast"
 estimate=0
 top_parasitics=extracted
+export_only=0
 while [ $# -gt 0 ]; do
   case $1 in
     --mode) mode=$2; shift 2 ;;
     --corner) corners=$2; shift 2 ;;
     --placed) top_parasitics=placement; shift ;;
     --estimate) top_parasitics=placement; estimate=1; shift ;;
+    --export-only) export_only=1; shift ;;
     *)
-      echo "usage: checks/flat_timing.sh [--mode func|shift] [--corner slow|fast] [--placed | --estimate]" >&2
+      echo "usage: checks/flat_timing.sh [--mode func|shift] [--corner slow|fast] [--placed | --estimate] [--export-only]" >&2
       exit 2 ;;
   esac
 done
@@ -91,6 +93,9 @@ fi
 if [ -z "${OTORO_SLICE_NETLIST:-}" ]; then
   export_level otoro_slice "$slice_odb" extracted
   export OTORO_SLICE_NETLIST=$out/otoro_slice.v OTORO_SLICE_SPEF=${OTORO_SLICE_SPEF:-$out/otoro_slice.spef}
+fi
+if [ "$export_only" -eq 1 ]; then
+  exit 0
 fi
 
 # TIMING

@@ -325,6 +325,9 @@ if {$estimate} {
   }
 }
 
+# Other checks source this file for the flat design alone, and time it themselves.
+if {[info exists ::flat_timing_setup_only] && $::flat_timing_setup_only} return
+
 # PATH GROUPS
 set rows {}
 set misses 0

@@ -276,3 +276,13 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - 0 (router, after 14 iterations)
      - not read
      - "Slice detailed routing with the strap vias on the tracks"
+   * - release run 3's top at the clock tree, old and new slice views
+     - top
+     - views against flat timing, per port group, SS and FF
+     - views kinder by up to 50.9 (old), 6.2 (new)
+     - not read
+     - views kinder by up to 411.8 (old), 5.4 (new)
+     - not run
+     - not run
+     - unchanged
+     - "Slice views against flat timing"
