@@ -286,3 +286,23 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - not run
      - unchanged
      - "Slice views against flat timing"
+   * - release 3
+     - slice
+     - GDS from a clean clone, ECO round; sign-off FAIL (slew)
+     - +1.1 (sign-off, SS)
+     - 0.0
+     - +7.4 ps
+     - 0
+     - 0 (router); deck passes
+     - not read
+     - "Release run 3"
+   * - release 3, base
+     - top
+     - global route, then stopped in detailed routing
+     - -8.1 (global route, after repair)
+     - not read
+     - +1.6 ps (global route)
+     - 0, without ``-allow_congestion``
+     - not run
+     - not read
+     - "Release run 3"
