@@ -67,6 +67,9 @@ Tools that the project needs, as installed on the build machine: the `signoff` c
 | `make slice-place`, `make slice-final`, `make slice-eco` | the slice through placement, on to GDS, and the ECO round on the routed slice (`flow/flow.mk`, `flow/backend.mk`) |
 | `make top-place`, `make top-final`, `make top-eco`, and `-narrow` | both revisions of the top through placement, on to GDS, and the ECO round (`flow/top.mk`, `flow/backend.mk`) |
 | `make check-scan`, `make check-flat`, `make check-targets` | the project's own checks on the final databases |
+| `make compare` | the layout comparison of the two revisions: slice cell (hash and XOR), slice places, pins and the narrowed strip |
+| `make handoff` | the hand-off views of both revisions and of the slice into `build/handoff/`, with a manifest (`flow/handoff.mk`) |
+| `make check-correlation` | the top timed with the slice views against flat timing, per port group at SS and FF; not part of `make signoff` |
 | `make pictures` | the layout pictures in `doc/images` |
 
 `build/` may be a link to a folder outside the checkout. CI runs `.ci/run`, which calls `make ci`. Figures that rest on the SRAMs' typical-only views are estimates.
