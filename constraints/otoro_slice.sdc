@@ -30,6 +30,15 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
+# FANOUT
+# The flow's repair keeps every net to 32 loads. Release run 4's slice, repaired for slew alone,
+# left a scan-enable leaf of 92 register pins (about 90 fF of pin load on 94 um of M2 to M4) at
+# 324.7 ps of slew after detailed routing, where the global route's estimate had stayed under 256.
+# Sign-off judges slew and capacitance; this limit is the flow's means to them, not a sign-off limit.
+if {$mode eq "flow"} {
+  set_max_fanout 32 [current_design]
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -306,3 +306,13 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - not run
      - not read
      - "Release run 3"
+   * - slice with every net kept to 32 loads
+     - slice
+     - GDS and ECO round in the working checkout; sign-off's electrical and slack checks only
+     - +1.6 (sign-off, SS)
+     - 0.0
+     - +8.3 ps
+     - 0
+     - 0 (router, after 9 iterations)
+     - not read
+     - "Slice scan-enable slew"
