@@ -98,14 +98,25 @@ SLICE_FINAL = build/otoro_slice/base
 TOP_FINAL = build/otoro_cgra/base
 
 .PHONY: signoff release release-slice release-top release-top-base release-top-narrow \
-  signoff-slice signoff-top signoff-top-base signoff-top-narrow own-checks own-layout-checks \
+  signoff-slice signoff-top signoff-top-base signoff-top-narrow signoff-verdicts own-checks own-layout-checks \
   check-targets check-scan check-flat check-correlation
 
 # The layout checks of the project's own run beside the top's sign-off; the targets check reads
 # the sign-off reports, so it comes last.
+# Each sign-off run writes its exit status beside its folder and lets make go on, so that the tops
+# are signed off even where the slice fails (release run 4 stopped there); signoff-verdicts then
+# fails unless every run passed.
 signoff:
-	$(MAKE) -k -j3 signoff-slice signoff-top own-layout-checks
-	$(MAKE) -k check-targets
+	status=0; $(MAKE) -k -j3 signoff-slice signoff-top own-layout-checks || status=1; \
+	  $(MAKE) -k check-targets || status=1; $(MAKE) signoff-verdicts || status=1; exit $$status
+
+SIGNOFF_RUNS = otoro_slice otoro_cgra otoro_cgra-narrow
+
+signoff-verdicts:
+	status=0; for run in $(SIGNOFF_RUNS); do \
+	  code=$$(cat $(SIGNOFF_OUT)/$$run.status 2>/dev/null || echo missing); \
+	  echo "signoff $$run: exit $$code"; [ "$$code" = 0 ] || status=1; \
+	done; exit $$status
 
 release: release-top
 
@@ -142,17 +153,23 @@ release-top-narrow:
 # Each full run writes its figures to runs/signoff.csv. The top's levels check reads the slice's
 # run at its default folder.
 signoff-slice: release-slice
-	signoff run signoff/otoro_slice.toml -j $(RELEASE_SLICE_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/otoro_slice
+	mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/otoro_slice.status
+	signoff run signoff/otoro_slice.toml -j $(RELEASE_SLICE_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/otoro_slice; \
+	  echo $$? > $(SIGNOFF_OUT)/otoro_slice.status
 
 signoff-top: release-top signoff-slice
 	$(MAKE) -k -j2 signoff-top-base signoff-top-narrow
 
 signoff-top-base:
-	signoff run signoff/otoro_cgra.toml -j $(RELEASE_TOP_CORES) --record --out $(SIGNOFF_OUT)/otoro_cgra
+	mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/otoro_cgra.status
+	signoff run signoff/otoro_cgra.toml -j $(RELEASE_TOP_CORES) --record --out $(SIGNOFF_OUT)/otoro_cgra; \
+	  echo $$? > $(SIGNOFF_OUT)/otoro_cgra.status
 
 signoff-top-narrow:
+	mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/otoro_cgra-narrow.status
 	signoff run signoff/otoro_cgra.toml -j $(RELEASE_TOP_CORES) -D variant=narrow --record \
-	  --out $(SIGNOFF_OUT)/otoro_cgra-narrow
+	  --out $(SIGNOFF_OUT)/otoro_cgra-narrow; \
+	  echo $$? > $(SIGNOFF_OUT)/otoro_cgra-narrow.status
 
 own-checks:
 	$(MAKE) -k check-targets check-scan check-flat fourstate
