@@ -4,55 +4,57 @@ Otoro-CGRA is a 4x8 coarse-grained reconfigurable array of processing elements f
 
 ![Top routed with the eight slices](doc/images/otoro_cgra_routed.png)
 
-The picture is the routed top of release run 2 after its ECO round, as the flow's final report draws it (`make pictures` copies it from the flow's reports): the eight slices on one row and the top's own cells in the bands and columns around them. `doc/images/otoro_cgra_clocks.png` shows the top's clock tree, one tree for each region around the slice row, fed from the clock pin along the north band and down the middle channel; `doc/images/otoro_slice_routed.png` shows the signed-off slice of release run 2 after its ECO round, with its macro column on the west edge, and `doc/images/otoro_cgra_narrow_routed.png` the narrowed revision.
+The picture is the routed base top of release run 4 as the flow's final report draws it, before the ECO round (which only swaps threshold-voltage flavours) (`make pictures` copies it from the flow's reports): the eight slices on one row and the top's own cells in the bands and columns around them. `doc/images/otoro_cgra_clocks.png` shows the top's clock tree, `doc/images/otoro_slice_routed.png` the slice of release run 4 with its macro column on the west edge, and `doc/images/otoro_cgra_narrow_routed.png` the narrowed revision.
 
 ## Targets and results
 
-The slice's figures come from the record "Release run 2" (`runs/release-2.rst`): `make signoff` from a clean clone at commit c81c702, on the RTL frozen at commit b9ad013; `runs/signoff.csv` holds that run's slice rows. The top's figures also come from release run 2, its rest started by its own targets in the same clone; release run 1 (`runs/release-1.rst`, a clean clone at commit 28e2d3f) is given where it helps to compare. The table of runs is `runs/index.rst`.
+The figures come from the record "Release run 4" (`runs/release-4.rst`): `make signoff` from a clean clone at commit e84a742, beside the working checkout so that sign-off compared the locked limits, on the RTL frozen at commit b9ad013. That command stopped after the slice's failed sign-off; the tops' sign-off and the target check were started in the same clone by their own targets (the Makefile is corrected since, commit ab4f50b). `runs/signoff.csv` holds the run's rows. Later commits change the slice's constraints (commit c2536a0, every net kept to 32 loads) and have not been through a release run. The table of runs is `runs/index.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk`, setup at SS | 937.5 MHz, no violation | slice +4.9 ps; top and narrowed top met (release run 1: -5.8 ps on 1 endpoint and -31.2 ps on 13 before its ECO round) | "Release run 2", "Release run 1" |
-| hold at FF | no violation | slice +0.7 ps; top met; narrowed top -0.7 ps on 1 endpoint inside the load bus (release run 1: -15.3 ps on 44 and -29.6 ps on 57, on scan and stream inputs) | "Release run 2", "Release run 1" |
+| clock `clk`, setup at SS | 937.5 MHz, no violation | slice +2.4 ps; both tops met at sign-off | "Release run 4" |
+| hold at FF | no violation | slice +7.3 ps; top -0.8 ps on 1 endpoint and narrowed top -4.5 ps on 2, both between stages of the load bus | "Release run 4" |
 | clock `axil_clk` | 468.75 MHz, divided from `clk`, synchronous | timed with `clk` at the top; its tree balanced to `clk` by root delays | "Top clock tree by region" |
-| clock skew and slew | neighbouring slice pins within 15 ps; clock-pin slew 60 ps at TT | slice pins at most 12.4 ps apart at SS (slices 3 and 4, flat timing); slew: slice 43.1 ps, top 69.7 ps on 13 pins of the deskew lines, narrowed top 64.2 ps on 7 | "Release run 2", "Release run 1" |
-| port registers | within 5% of the period of the mean (53.3 ps, sign-off's bar) | slice 36.5 ps; top 132.2 ps at one register (`u_input_path/beat_valid`), narrowed 54.4 ps on 3 | "Release run 2", "Release run 1" |
-| slice utilization | 53% | 53.32% routed (sign-off, release run 2); 53.35% in release run 1 (`checks/targets.py`) | "Release run 2", "Release run 1" |
+| clock skew and slew | neighbouring slice pins within 15 ps; clock-pin slew 60 ps at TT | slice pins at most 4.4 ps apart at SS (flat timing); clock slew and port-register skew pass at sign-off in both revisions | "Release run 4", "Top clock structure" |
+| port registers | within 5% of the period of the mean (53.3 ps, sign-off's bar) | pass at sign-off in both revisions (after the tree: -29.7 to +23.6 ps base, -40.3 to +9.0 ps narrowed, flow's figures) | "Release run 4" |
+| slice utilization | 53% | 53.32% routed in release run 2 (`checks/targets.py`); release run 4 in its target check | "Release run 2", "Release run 4" |
 | channels between slices | at most 12 um | seven of 10.008 um | `checks/targets.py channels` |
-| routing layers | slices M1-M6, top M1-M7 | both levels and both revisions routed to 0 violations; routing, LVS and DRC pass at sign-off (the deck on 36 of the slice's windows and 307 and 295 of the tops') | "Release run 2" |
-| SLVT share | at most 25% at each level | slice 0.76%, top 1.10% | `checks/targets.py slvt` |
-| static IR drop | at most 3% per rail, 2% slice and 1% top | slice 1.19% VDD, 0.74% VSS; top VSS 1.014% and narrowed 1.03% (over the top's 1%), VDD within it; added per rail 1.908% VDD and 1.756% VSS | sign-off, `checks/targets.py ir` |
+| routing layers | slices M1-M6, top M1-M7 | all routed to 0 violations; slice routing, LVS and DRC pass; the tops' LVS finds one short (see Open) | "Release run 4" |
+| SLVT share | at most 25% at each level | slice 0.76%, top 1.10% (release run 2) | `checks/targets.py slvt` |
+| static IR drop | at most 3% per rail, 2% slice and 1% top | top 0.626% VDD and 0.560% VSS, narrowed 0.570% and 0.501% (read from sign-off's voltage maps); slice passes its 2% | "Release run 4", "Top IR drop" |
+| electrical | slew 320 ps, capacitance | both tops pass, the output FIFO's write data included; slice 324.7 ps on 19 scan-enable pins at SS (a trial with the fanout limit of c2536a0: 245.5 ps) | "Release run 4", "Slice scan-enable slew" |
 | throughput | 32 MACs per cycle | 32 | bench run `workload` |
 | latency | at most 24 cycles, the same for every vector | 19 cycles, spread 0 | bench run `workload` |
-| size | about 207,000 placed cells | 190,974 logic cells at both levels (sign-off, buffers and ties aside); 8 x 27,914 + 27,561 = 250,873 placed standard cells with the repair, hold and clock buffers (release run 2, `checks/targets.py`) | sign-off, "Release run 2" |
-| narrowed revision | 5% of the height to the north; pins kept | 12.96 um strip (5.04%); pins compared equal with the base revision; routed and signed off (see hold, slew and IR above) | "Release run 1" |
-| verification | bench, coverage 90%, mutants | twelve runs pass on RTL from zeros, three random starts and all ones, and on the synthesized and routed netlists of both levels; coverage 100% lines and branches at both levels; mutants 29/30 (slice), 28/30 (top) | sign-off runs, CI |
-| scan | 20 chains, shift through every chain | all 20 chains shift on the routed netlists of both levels | `checks/scan_shift.py`, "Release run 2" |
-| flat timing | the hops and the activation link at SS and FF | east hops +110.5 ps setup and +34.4 ps hold or better, west hops +87.6 and +126.2; activation link +5.3 and +19.3; north load bus into slice 7 -41.5 ps setup; hold met everywhere (+2.2 ps); shift mode passes | `checks/flat_timing.sh`, "Release run 2" |
-| sign-off | SIGNOFF PASS at every level | the slice: SIGNOFF PASS in release run 2. The top is not signed off in either revision: clock-pin slew, port-register skew and VSS drop fail in both, the write-data slew by 0.1 and 7.3 ps, and the narrowed top's hold by 0.7 ps | "Release run 2", "Release run 1" |
+| size | about 207,000 placed cells | 190,974 logic cells at both levels and 250,873 placed standard cells with the repair, hold and clock buffers in release run 2 | "Release run 2" |
+| narrowed revision | 5% of the height to the north; pins kept | 12.96 um strip (5.04%); pins, slice places and the strip compared equal with the base revision | "Release run 4" |
+| slice views | the top's timing with the views within a few ps of flat timing | within 3.5 ps on every port group but the east hops' setup, 7.5 to 9.3 ps kinder at SS and up to 15.6 ps at FF (old views: up to 50.9 ps on setup and 411.8 ps on hold) | "Slice views against flat timing", "Release run 4" |
+| verification | bench, coverage 90%, mutants | bench, coverage 100% lines and branches and mutants pass at sign-off at both levels; mutants 29/30 (slice), 28/30 (top), survivors listed in "Mutation and coverage after the random loop programs" | sign-off runs, CI |
+| scan | 20 chains, shift through every chain | all 20 chains shift on the routed netlists of both levels | `checks/scan_shift.py`, "Release run 4" |
+| flat timing | hops, activation link, load bus, result bus, scan at SS and FF | every hop and bus passes at SS (load bus into slice 7 +71.8 ps, was -41.5); misses: SS setup -12.8 ps from `m_axis_tready` into the output FIFO, FF hold -0.8 ps in the load bus and -0.6 ps on the activation link | `checks/flat_timing.sh`, "Release run 4" |
+| sign-off | SIGNOFF PASS at every level | none: the slice fails on slew; both tops on hold and one LVS short | "Release run 4" |
 
 ## Status
 
 Closed:
 - specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table (`doc/design_review.rst`)
 - reference model and generated cases, full RTL of both levels, self-checking testbench of twelve runs, which CI also runs from random initial flop and memory contents
-- the slice, `otoro_slice`: SIGNOFF PASS in release run 2 (`make signoff` from a clean clone at commit c81c702): setup +4.9 ps, hold +0.7 ps, clock-pin slew 43.1 ps, IR 1.19%, utilization 53.32%, routing, LVS and DRC pass. In that clone sign-off's `lock` check had no locked limits to compare; run in this checkout on the same files, it passes
 - RTL freeze at commit b9ad013 (`doc/plan.rst`, "RTL freeze"); later RTL changes must cite a report, a review finding or a failing test
-- both levels and both revisions of the top rebuilt from a clean clone to routed GDS, with 0 router violations, and every sign-off run in full and recorded ("Release run 1", "Release run 2")
-- the top's timing at sign-off: setup met in both revisions and hold in the base one; neighbouring slice clock pins within 12.4 ps (the clock tree by region, no clock wire across a slice)
+- the top's clock structure: clock-pin slew and port-register skew pass at sign-off in both revisions (release run 4)
+- the top's grid: IR drop within the top's 1% on both rails in both revisions (release run 4)
+- the output FIFO's write-data slew: passes at sign-off in both revisions (release run 4)
+- the top's global route without `-allow_congestion`: 0 overflow in both revisions (release runs 3 and 4)
+- the slice views: check arcs derated over the data slew and an earliest clock-to-output arc; the correlation check (`make check-correlation`)
 - the project's own checks: floorplan and pin comparison, four-state simulation, scan shift simulation, flat timing, utilization, channels, SLVT share and IR drop added per rail
 
-Open:
-- the top, `otoro_cgra`, is not signed off in either revision (release run 2). Every miss stands in `signoff/pending` with its figure:
-  - clock-pin slew at TT, 69.7 ps on 13 pins of the deskew lines' first stages (narrowed 64.2 ps on 7), limit 60 ps
-  - port registers: `u_input_path/beat_valid` clocked 132.2 ps after the mean at SS (narrowed 54.4 ps on 3), bar 53.3 ps
-  - static IR drop on VSS, 1.014% (narrowed 1.03%), limit 1% at the top
-  - slew on the output FIFO's write-data nets, 320.1 ps on 2 pins (narrowed 327.3 ps), limit 320 ps; the slew margin at global route took release run 1's 431.6 ps on 58 pins down to this
-  - the narrowed top's hold, -0.7 ps at FF on one endpoint inside the load bus; the input-path hold margin cleared release run 1's misses on scan and stream inputs
-- flat timing: the north load bus into slice 7 misses setup by 41.5 ps at SS, which sign-off's top run, timing the slices by their views, does not show: its launch register sits on a north-region leaf 122 ps later than the top's mean, behind buffers that the tree builder added to a long leaf wire
-- `make signoff` has not yet run to its end as one command: in release run 2 it stopped before the tops' ECO round, which make's -j had started beside the flow (fixed in the Makefile), and the rest of the run was started by its own targets in the same clone
-- in a clone outside the project's folder, sign-off's `lock` check has no locked limits to compare and reads "n/a"; run in this checkout it passes
-- the hand-off views are built (GDS, slice LEF and Liberty for each corner in a session of its own, netlists, SPEF, SDC) but not released while the top is not signed off; the slice's views of release run 2 come from a signed-off slice
+Open (each sign-off item in `signoff/pending` with its figure):
+- nothing is signed off in release run 4. The slice fails on slew at SS, 324.7 ps on 19 scan-enable pins (limit 320); the fix (every net kept to 32 loads, commit c2536a0) passed sign-off's electrical and slack checks in a trial but has not been through a release run, and the slice is re-signed only by one
+- the tops' hold at FF inside the load bus: -0.8 ps on 1 endpoint (base), -4.5 ps on 2 (narrowed); the ECO round's threshold-voltage swaps found no cell to swap, and the round inserts no hold buffer
+- one LVS short in both revisions of the top at (291.204, 182.760) um on M4, where the GDS has metal that the database lacks; cause not traced
+- flat timing misses: SS setup -12.8 ps from `m_axis_tready` into the output FIFO, FF hold -0.6 ps on the activation link (and the load-bus hold above)
+- the layout comparison's slice cell in the merged GDS differs from the slice's own final GDS (same in both revisions, XOR between them clean); not traced
+- the slice views are still kinder than flat timing on the east hops' setup, by up to 10.5 ps at SS and 15.6 ps at FF, against slacks over 100 ps
+- `make signoff` has not run to its end as one command with the corrected Makefile; release run 4 took 3 h 9 min to the point where it stopped
+- the hand-off views of release run 4 were not built; doc/integration.rst still gives release run 2's figures; release 1.0 is not named and not tagged
 
 ## Using the repository
 
