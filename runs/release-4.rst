@@ -88,4 +88,6 @@ Project's checks on the base revision (in ``make signoff``):
 
 Correlation of the slice views on this run's routed base top (``make check-correlation`` with this run's exports, 2 threads): every group within 3.5 ps of flat timing or harder, except the east hops' setup, where the views are 7.5 to 9.3 ps kinder at SS (10.5 ps at flat timing's worst pin) and up to 15.6 ps at FF, against slacks of 106 ps and 525 ps; 7 MISS rows at each corner. The west hops, which were 31 ps kinder at SS with the old views, are within 0.4 ps.
 
+The LVS short lies 7 nm south of a VDD via stack (``VIA23``, ``VIA34``, ``VIA45``) on the M5 strap at x 291.144 to 291.264 um, one of the strap pairs that commit 371b743 added at each channel's walls; in the database the stack's box ends at y 182.767 um, and the short is at y 182.760 um, so the GDS's M4 of that stack is larger than the database's. Release run 2, without these straps, had no short. How the streamed via differs was not traced.
+
 The hold misses lie between stages of the load bus, a register-to-register path that the threshold-voltage round cannot slow further; a hold buffer there needs the routed ECO with new cells, which the round does not yet do.
