@@ -316,3 +316,33 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - 0 (router, after 9 iterations)
      - not read
      - "Slice scan-enable slew"
+   * - release 4, base, input hold probe
+     - top
+     - hold at FF from the input ports, after the tree and routed, one and two corners loaded
+     - not timed
+     - not timed
+     - routed no worse than after the tree but 1.9 ps (m_axis_tready)
+     - not run
+     - not run
+     - unchanged
+     - "Input hold in the flow and at sign-off"
+   * - release 4, base and narrowed
+     - top
+     - GDS from a clean clone, ECO round; sign-off
+     - met and met (sign-off, SS)
+     - 0.0
+     - -0.8 ps on 1 and -4.5 ps on 2 endpoints at FF
+     - 0, without ``-allow_congestion``
+     - 0 (router); LVS 1 short
+     - not read
+     - "Release run 4"
+   * - release 4
+     - slice
+     - GDS from a clean clone, ECO round; sign-off FAIL (slew)
+     - +2.4 (sign-off, SS)
+     - 0.0
+     - +7.3 ps
+     - 0
+     - 0 (router); deck passes
+     - not read
+     - "Release run 4"
