@@ -3,7 +3,7 @@ Otoro-CGRA integration notes
 
 Otoro-CGRA is delivered as one hard block, ``otoro_cgra``, with the eight ``otoro_slice`` column slices merged into its GDS. We deliver two revisions of the layout on the same netlist. The base revision is 580.32 x 257.31 um. The narrowed revision gives a strip along the north edge to the vision DSP next to us and is 580.32 x 244.35 um. Both revisions have the same ports, the same slice placements and the same pins on the west, east and south edges. This note gives what the SoC team needs to place, power, clock and time the block. The port behaviour is in "Otoro-CGRA interface" and is not repeated here.
 
-Every figure below comes from release run 2 (record "Release run 2"), its sign-off reports or the views that ``make handoff`` wrote from that run. Figures that rest on the SRAM macros' typical-only Liberty are marked as estimates.
+The outline, pins, scan chains and IR drop below come from release run 4 (record "Release run 4") and its sign-off reports; they are the same as release run 2's except the IR drop. The clock arrivals, the power estimate and the hand-off timings still come from release run 2 (record "Release run 2") and the views that ``make handoff`` wrote from that run: release run 4's views were written, but their clock-tree figures were found inconsistent (see "Open items") and were not taken over. Figures that rest on the SRAM macros' typical-only Liberty are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -75,7 +75,7 @@ The top layer of the block's grid is M7. ``VDD`` and ``VSS`` are pins on it, as 
 
 The specification allows 3% of the supply as static IR drop per rail for the whole block, measured from these pins. We split it into 2% for the slice and 1% for the top's grid. The SoC's own drop to the pins comes on top of this and must be budgeted by the SoC. Sign-off feeds each rail at the M7 pins and draws the power at TT on the workload (357.3 mW at 0.7 V in release run 2).
 
-.. list-table:: Static IR drop, release run 2
+.. list-table:: Static IR drop, release run 4 (top) and release run 2 (slice)
    :header-rows: 1
 
    * - rail
@@ -86,18 +86,18 @@ The specification allows 3% of the supply as static IR drop per rail for the who
      - block, narrowed
    * - ``VDD``
      - 1.195%
-     - 0.714%
-     - 0.814%
-     - 1.908%
-     - 2.008%
+     - 0.626%
+     - 0.570%
+     - 1.821%
+     - 1.765%
    * - ``VSS``
      - 0.741%
-     - 1.014%
-     - 1.030%
-     - 1.756%
-     - 1.771%
+     - 0.560%
+     - 0.501%
+     - 1.301%
+     - 1.242%
 
-The block columns add the slice's drop to the top's, as the project's target check does. That check ran on the base revision only, and the narrowed column is the sum of the two sign-off figures. The top's ``VSS`` is over its 1% share in both revisions and is an open item, although the block as a whole stays within 3% on both rails. The drop rests on the power estimate below and is an estimate too.
+The top's columns were read from sign-off's voltage maps of release run 4 (worst node against 0.7 V); sign-off's ``ir`` check passed on both rails in both revisions. The slice's figures are release run 2's signed-off slice; release run 4's slice passed its ``ir`` check too, and its figure was not read. The block columns add the two. The drop rests on the power estimate below and is an estimate too.
 
 Clocks
 ------
@@ -340,12 +340,13 @@ It passed all 16 items on release run 2 in 136 s on three threads (record "Layou
 Open items
 ----------
 
-The top is not signed off in either revision (release run 2), and the views are not released until it is. The open items, each with its figure in ``signoff/pending``, are:
+Nothing is signed off in release run 4, and the views are not released. The open items, each with its figure in ``signoff/pending`` or the record "Release run 4", are:
 
-- clock-pin slew at TT, 69.7 ps on 13 pins of the deskew lines (narrowed 64.2 ps on 7), limit 60 ps
-- the port register ``u_input_path/beat_valid`` clocked 132.2 ps after the mean at SS (narrowed 54.4 ps on 3), bar 53.3 ps
-- static IR drop on the top's ``VSS``, 1.014% (narrowed 1.03%), limit 1%
-- slew on the output FIFO's write-data nets, 320.1 ps on 2 pins (narrowed 327.3 ps), limit 320 ps
-- hold in the narrowed revision, -0.7 ps at FF on one endpoint inside the load bus
+- the slice's slew at SS, 324.7 ps on 19 scan-enable pins (limit 320); a fanout limit in the slice's flow passed sign-off's electrical and slack checks in a trial and awaits a release run, which re-signs the slice and changes its views
+- hold at FF inside the top's load bus, -0.8 ps on 1 endpoint (base) and -4.5 ps on 2 (narrowed)
+- one LVS short in both revisions at (291.204, 182.760) um on M4, beside a VDD via stack of a channel-wall strap
+- flat timing: SS setup -12.8 ps from ``m_axis_tready`` into the output FIFO and FF hold -0.6 ps on the activation link into ``u_slice_0``
+- the top's views of release run 4 give ``clk`` a latest clock-tree path below its earliest (308.8 against 460.0 ps at SS, 192.5 against 287.0 ps at FF, base); not traced
+- the slice views are kinder than flat timing on the east hops' setup by up to 10.5 ps at SS and 15.6 ps at FF (record "Slice views against flat timing")
 
-Flat timing across the hierarchy also misses setup by 41.5 ps at SS on the north load bus into ``u_slice_7``, which the timing views do not show because they time the slices by their own views. A change to close any of these items can move the clock insertion, the port timing and the power given here, and the views must then be written again.
+A change to close any of these items can move the clock insertion, the port timing and the power given here, and the views must then be written again.
