@@ -8,7 +8,7 @@ Commands, as run
 
 ::
 
-    make signoff          # in /work/release4, build/ a link to a folder of its own; 18:00 to END
+    make signoff          # in /work/release4, build/ a link to a folder of its own; 18:00 to 21:08, exit 2
 
 Slice
 -----
@@ -78,6 +78,12 @@ The tops started at 19:00 from this slice's views. ``make signoff`` ended at 21:
    * - sign-off: LVS
      - 1 short: VDD, VSS, ``aligned[128]`` and ``aligned[140]``, where the GDS has M4 at (291.204, 182.760) um and the database has none
      - 1 short at the same point: VDD, VSS, ``aligned[110]``, ``aligned[129]``
+
+Sign-off verdicts (21:17 to 21:56, 7 threads each): **SIGNOFF FAIL** in both revisions, 22 checks passed each. ``slack`` fails on the hold above (narrowed: listed as open under its pending row); ``lvs`` on the short above; ``drc`` on three M4 rules that stock blocks do not break, in the sampled windows (295 of 1,475 base, 307 of 1,534 narrowed): 'M4 may not bend' (1,715 base, 1,745 narrowed), M4 vertical spacing 24 nm (4,826 and 4,766) and 'M4 vertical width may not be an even multiple of its minimum width' (25,324 and 25,684), the first of them at (298.32, 1.03) um on the VSS via stack (``VIA34``, ``VIA45``) where an M5 pattern strap meets the south rail; ``levels`` because the slice's run says FAIL; ``clocks``, ``electrical`` and ``ir`` only because their pending rows of release run 2 matched nothing (the rows are removed). Release run 2's tops passed the deck on their sampled windows; whether the M4 markers are new or were missed by that sample was not traced. The DRC markers and the LVS short both sit on the M4 of the top grid's via stacks.
+
+Target check (``make check-targets``, 21:56): 6 of 6 targets pass: slice utilization 53.323%, channels, SLVT 0.75% (slice) and 2.06% (top), IR per rail 1.821% VDD and 1.302% VSS, size (21,609 and 18,102 logic cells; 8 x 23,306 + 20,624 = 207,072 placed; 8 x 27,872 + 24,437 = 247,413 routed), die areas at the locked goals.
+
+Hand-off: ``make handoff HANDOFF_RUN="Release run 4"`` wrote 35 files (698.8 MB) with the manifest after sign-off had ended (a first start during sign-off stopped at the manifest, which reads sign-off's verdicts).
 
 Project's checks on the base revision (in ``make signoff``):
 

@@ -17,21 +17,21 @@ The figures come from the record "Release run 4" (`runs/release-4.rst`): `make s
 | clock `axil_clk` | 468.75 MHz, divided from `clk`, synchronous | timed with `clk` at the top; its tree balanced to `clk` by root delays | "Top clock tree by region" |
 | clock skew and slew | neighbouring slice pins within 15 ps; clock-pin slew 60 ps at TT | slice pins at most 4.4 ps apart at SS (flat timing); clock slew and port-register skew pass at sign-off in both revisions | "Release run 4", "Top clock structure" |
 | port registers | within 5% of the period of the mean (53.3 ps, sign-off's bar) | pass at sign-off in both revisions (after the tree: -29.7 to +23.6 ps base, -40.3 to +9.0 ps narrowed, flow's figures) | "Release run 4" |
-| slice utilization | 53% | 53.32% routed in release run 2 (`checks/targets.py`); release run 4 in its target check | "Release run 2", "Release run 4" |
+| slice utilization | 53% | 53.323% routed (`checks/targets.py`) | "Release run 4" |
 | channels between slices | at most 12 um | seven of 10.008 um | `checks/targets.py channels` |
 | routing layers | slices M1-M6, top M1-M7 | all routed to 0 violations; slice routing, LVS and DRC pass; the tops' LVS finds one short (see Open) | "Release run 4" |
-| SLVT share | at most 25% at each level | slice 0.76%, top 1.10% (release run 2) | `checks/targets.py slvt` |
+| SLVT share | at most 25% at each level | slice 0.75%, top 2.06% | `checks/targets.py slvt`, "Release run 4" |
 | static IR drop | at most 3% per rail, 2% slice and 1% top | top 0.626% VDD and 0.560% VSS, narrowed 0.570% and 0.501% (read from sign-off's voltage maps); slice passes its 2% | "Release run 4", "Top IR drop" |
 | electrical | slew 320 ps, capacitance | both tops pass, the output FIFO's write data included; slice 324.7 ps on 19 scan-enable pins at SS (a trial with the fanout limit of c2536a0: 245.5 ps) | "Release run 4", "Slice scan-enable slew" |
 | throughput | 32 MACs per cycle | 32 | bench run `workload` |
 | latency | at most 24 cycles, the same for every vector | 19 cycles, spread 0 | bench run `workload` |
-| size | about 207,000 placed cells | 190,974 logic cells at both levels and 250,873 placed standard cells with the repair, hold and clock buffers in release run 2 | "Release run 2" |
+| size | about 207,000 placed cells | 8 x 23,306 + 20,624 = 207,072 placed; 8 x 21,609 + 18,102 logic cells; 247,413 routed with trees and hold buffers | `checks/targets.py size`, "Release run 4" |
 | narrowed revision | 5% of the height to the north; pins kept | 12.96 um strip (5.04%); pins, slice places and the strip compared equal with the base revision | "Release run 4" |
 | slice views | the top's timing with the views within a few ps of flat timing | within 3.5 ps on every port group but the east hops' setup, 7.5 to 9.3 ps kinder at SS and up to 15.6 ps at FF (old views: up to 50.9 ps on setup and 411.8 ps on hold) | "Slice views against flat timing", "Release run 4" |
 | verification | bench, coverage 90%, mutants | bench, coverage 100% lines and branches and mutants pass at sign-off at both levels; mutants 29/30 (slice), 28/30 (top), survivors listed in "Mutation and coverage after the random loop programs" | sign-off runs, CI |
 | scan | 20 chains, shift through every chain | all 20 chains shift on the routed netlists of both levels | `checks/scan_shift.py`, "Release run 4" |
 | flat timing | hops, activation link, load bus, result bus, scan at SS and FF | every hop and bus passes at SS (load bus into slice 7 +71.8 ps, was -41.5); misses: SS setup -12.8 ps from `m_axis_tready` into the output FIFO, FF hold -0.8 ps in the load bus and -0.6 ps on the activation link | `checks/flat_timing.sh`, "Release run 4" |
-| sign-off | SIGNOFF PASS at every level | none: the slice fails on slew; both tops on hold and one LVS short | "Release run 4" |
+| sign-off | SIGNOFF PASS at every level | none: the slice fails on slew; both tops on hold, one LVS short, three M4 rules of the deck and the slice's verdict; 6 of 6 project targets pass | "Release run 4" |
 
 ## Status
 
@@ -50,11 +50,12 @@ Open (each sign-off item in `signoff/pending` with its figure):
 - nothing is signed off in release run 4. The slice fails on slew at SS, 324.7 ps on 19 scan-enable pins (limit 320); the fix (every net kept to 32 loads, commit c2536a0) passed sign-off's electrical and slack checks in a trial but has not been through a release run, and the slice is re-signed only by one
 - the tops' hold at FF inside the load bus: -0.8 ps on 1 endpoint (base), -4.5 ps on 2 (narrowed); the ECO round's threshold-voltage swaps found no cell to swap, and the round inserts no hold buffer
 - one LVS short in both revisions of the top at (291.204, 182.760) um on M4, where the GDS has metal that the database lacks; cause not traced
+- the deck's M4 rules in both tops (bend, spacing, width; thousands of markers in the sampled windows), first on a via stack of the top grid at the south rail; cause not traced
 - flat timing misses: SS setup -12.8 ps from `m_axis_tready` into the output FIFO, FF hold -0.6 ps on the activation link (and the load-bus hold above)
 - the layout comparison's slice cell in the merged GDS differs from the slice's own final GDS (same in both revisions, XOR between them clean); not traced
 - the slice views are still kinder than flat timing on the east hops' setup, by up to 10.5 ps at SS and 15.6 ps at FF, against slacks over 100 ps
 - `make signoff` has not run to its end as one command with the corrected Makefile; release run 4 took 3 h 9 min to the point where it stopped
-- the hand-off views of release run 4 were not built; doc/integration.rst still gives release run 2's figures; release 1.0 is not named and not tagged
+- the hand-off views of release run 4 were built (35 files, with a manifest) but are not released: the block views give `clk` a latest clock-tree path below its earliest (308.8 against 460.0 ps at SS), not traced; doc/integration.rst gives release run 4's IR and open items and release run 2's clock and power figures; release 1.0 is not named and not tagged
 
 ## Using the repository
 
