@@ -345,6 +345,7 @@ Nothing is signed off in release run 4, and the views are not released. The open
 - the slice's slew at SS, 324.7 ps on 19 scan-enable pins (limit 320); a fanout limit in the slice's flow passed sign-off's electrical and slack checks in a trial and awaits a release run, which re-signs the slice and changes its views
 - hold at FF inside the top's load bus, -0.8 ps on 1 endpoint (base) and -4.5 ps on 2 (narrowed)
 - one LVS short in both revisions at (291.204, 182.760) um on M4, beside a VDD via stack of a channel-wall strap
+- three M4 rules of the deck (bend, spacing, width) in both revisions, first at a via stack of the top's grid on the south rail
 - flat timing: SS setup -12.8 ps from ``m_axis_tready`` into the output FIFO and FF hold -0.6 ps on the activation link into ``u_slice_0``
 - the top's views of release run 4 give ``clk`` a latest clock-tree path below its earliest (308.8 against 460.0 ps at SS, 192.5 against 287.0 ps at FF, base); not traced
 - the slice views are kinder than flat timing on the east hops' setup by up to 10.5 ps at SS and 15.6 ps at FF (record "Slice views against flat timing")

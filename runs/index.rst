@@ -333,7 +333,7 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - 0.0
      - -0.8 ps on 1 and -4.5 ps on 2 endpoints at FF
      - 0, without ``-allow_congestion``
-     - 0 (router); LVS 1 short
+     - 0 (router); LVS 1 short; deck: three M4 rules
      - not read
      - "Release run 4"
    * - release 4
