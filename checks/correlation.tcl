@@ -217,7 +217,7 @@ if {$step eq "views"} {
     set ::$name $value
     set ::env($name) $value
   }
-  unset -nocomplain ::env(OTORO_SCAN_FREE) ::env(OTORO_INPUT_HOLD_MARGIN)
+  unset -nocomplain ::env(OTORO_SCAN_FREE) ::env(OTORO_INPUT_HOLD_MARGIN) ::env(OTORO_INPUT_SETUP_MARGIN)
   source /opt/signoff/sdc.tcl
   set ::clock_tree_built 1
 

@@ -278,7 +278,7 @@ if {$estimate} {
 # CONSTRAINTS
 # With the tree built, the SDC counts its port budgets from the mean register arrival. The flow's
 # variable that leaves scan_en and test_mode free must not reach it.
-unset -nocomplain ::env(OTORO_SCAN_FREE) ::env(OTORO_INPUT_HOLD_MARGIN)
+unset -nocomplain ::env(OTORO_SCAN_FREE) ::env(OTORO_INPUT_HOLD_MARGIN) ::env(OTORO_INPUT_SETUP_MARGIN)
 set ::clock_tree_built 1
 read_sdc $sdc
 foreach clock [all_clocks] {

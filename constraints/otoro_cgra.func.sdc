@@ -50,16 +50,25 @@ set axil_outside [at_mean_arrival axil_clk]
 set in_min 0
 if {[info exists ::env(OTORO_INPUT_HOLD_MARGIN)]} { set in_min [expr {-$::env(OTORO_INPUT_HOLD_MARGIN)}] }
 
+# The flow also takes the inputs' maximum delay OTORO_INPUT_SETUP_MARGIN ps later
+# (flow/otoro_cgra/config.mk). The budgets count from the mean arrival of the registers that the timing sees: at the top, with the
+# slices as their views, its own registers; in the project's flat timing, every register of the
+# block, whose mean came 22.5 ps later at SS on release run 5's base top (573.3 against 595.8 ps),
+# so that flat timing read m_axis_tready into the output FIFO at -16.4 ps where sign-off read
+# +8.0 ps (record "Release run 5"). Without the variable, as in sign-off and flat timing, it is 0.
+set in_late 0
+if {[info exists ::env(OTORO_INPUT_SETUP_MARGIN)]} { set in_late $::env(OTORO_INPUT_SETUP_MARGIN) }
+
 # s_axis, against clk
 set s_axis_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$clk_outside -max 480 $s_axis_in
+set_input_delay {*}$clk_outside -max [expr {480 + $in_late}] $s_axis_in
 set_input_delay {*}$clk_outside -min $in_min $s_axis_in
 set_output_delay {*}$clk_outside -max 480 [get_ports s_axis_tready]
 set_output_delay {*}$clk_outside -min 0 [get_ports s_axis_tready]
 
 # m_axis, against clk
 set m_axis_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_input_delay {*}$clk_outside -max 425 [get_ports m_axis_tready]
+set_input_delay {*}$clk_outside -max [expr {425 + $in_late}] [get_ports m_axis_tready]
 set_input_delay {*}$clk_outside -min $in_min [get_ports m_axis_tready]
 set_output_delay {*}$clk_outside -max 425 $m_axis_out
 set_output_delay {*}$clk_outside -min 0 $m_axis_out
@@ -69,14 +78,14 @@ set axil_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_w
   s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
   s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
-set_input_delay {*}$axil_outside -max 1000 $axil_in
+set_input_delay {*}$axil_outside -max [expr {1000 + $in_late}] $axil_in
 set_input_delay {*}$axil_outside -min $in_min $axil_in
 set_output_delay {*}$axil_outside -max 1000 $axil_out
 set_output_delay {*}$axil_outside -min 0 $axil_out
 
 # scan, against clk
 set scan_in_ports [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$clk_outside -max 500 $scan_in_ports
+set_input_delay {*}$clk_outside -max [expr {500 + $in_late}] $scan_in_ports
 set_input_delay {*}$clk_outside -min $in_min $scan_in_ports
 set_output_delay {*}$clk_outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]

@@ -47,7 +47,7 @@ report_parasitic_annotation
 # CONSTRAINTS WITHOUT DRIVERS
 # The top's config exports the flow's scan and input-hold settings. Dropped here, so that the
 # constraints read as sign-off reads them, with scan_en and test_mode held at 0.
-unset -nocomplain ::env(OTORO_SCAN_FREE) ::env(OTORO_INPUT_HOLD_MARGIN)
+unset -nocomplain ::env(OTORO_SCAN_FREE) ::env(OTORO_INPUT_HOLD_MARGIN) ::env(OTORO_INPUT_SETUP_MARGIN)
 
 # write_timing_model would count the driving cell of the clock port into every arc.
 set sdc_in [open $::env(HANDOFF_SDC)]

@@ -27,6 +27,11 @@ export OTORO_SCAN_FREE = 1
 # (constraints/otoro_cgra.func.sdc): on the release run's routed top, sign-off read these paths up
 # to 31.5 ps worse than the flow had left them (record "Release run 1").
 export OTORO_INPUT_HOLD_MARGIN = 30
+# It repairs setup on input paths against an arrival this many ps after the SDC's budget: the
+# budget counts from the mean arrival of the registers that the timing sees, which in the
+# project's flat timing, with the slices' registers among them, was 22.5 ps later than at the top
+# alone (record "Release run 5"); the rest covers the flow's parasitics against sign-off's.
+export OTORO_INPUT_SETUP_MARGIN = 30
 
 # SLICE VIEWS
 export OTORO_SLICE_VIEWS ?= $(OTORO_ROOT)/build/otoro_cgra/abstract/placed

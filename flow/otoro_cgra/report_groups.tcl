@@ -9,7 +9,7 @@ if {$::env(CORNERS) ne "slow"} {
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
 
 # Functional mode, with scan_en and test_mode held as the SDC holds them outside the flow
-unset -nocomplain ::env(OTORO_SCAN_FREE) ::env(OTORO_INPUT_HOLD_MARGIN)
+unset -nocomplain ::env(OTORO_SCAN_FREE) ::env(OTORO_INPUT_HOLD_MARGIN) ::env(OTORO_INPUT_SETUP_MARGIN)
 read_sdc $::env(OTORO_ROOT)/constraints/otoro_cgra.func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

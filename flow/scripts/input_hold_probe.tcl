@@ -36,7 +36,7 @@ foreach corner $corners {
 read_db $odb
 foreach corner $corners { read_spef -corner $corner $spef }
 
-unset -nocomplain ::env(OTORO_SCAN_FREE) ::env(OTORO_INPUT_HOLD_MARGIN)
+unset -nocomplain ::env(OTORO_SCAN_FREE) ::env(OTORO_INPUT_HOLD_MARGIN) ::env(OTORO_INPUT_SETUP_MARGIN)
 set ::clock_tree_built 1
 set here [pwd]
 cd $root
