@@ -71,6 +71,102 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $::env(HANDOFF_LIB)
 
+# CLOCK TREE PATHS
+# write_timing_model picks each clock's earliest and latest sink by its latency, which at a slice's
+# clock pin counts the slice view's own clock tree path, but writes the arrival at that pin alone:
+# release run 5's views gave clk a latest path below the earliest (205.8 against 298.3 ps at FF on
+# the base top, 283.7 against 447.3 ps at SS narrowed). Both bounds of each clock are computed again
+# here, over the top's registers (their clock pin arrivals) and the slices' clock pins (the arrival
+# plus the slice view's clock tree path of the same bound and edge), and written into the view.
+proc liberty_tree_paths {text pin_name} {
+  # {min|max rise|fall} -> ps, from a pin's clock tree path arcs in Liberty text
+  if {![regexp -indices "\n\\s*pin\\(\"$pin_name\"\\) ." $text at]} { return {} }
+  set body [string range $text [lindex $at 1] [expr {[lindex $at 1] + 2000}]]
+  set found {}
+  foreach bound {min max} {
+    set pattern "timing_type : ${bound}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"\\);\\s*.\\s*cell_fall\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"\\);"
+    if {[regexp $pattern $body -> rise fall]} {
+      dict set found $bound rise $rise
+      dict set found $bound fall $fall
+    }
+  }
+  return $found
+}
+
+set slice_lib [get_property [get_libs otoro_slice_$corner] filename]
+set file [open $slice_lib]
+set slice_trees [liberty_tree_paths [read $file] clk]
+close $file
+if {[dict size $slice_trees] != 2} {
+  error "top views: no clock tree paths on pin clk in $slice_lib"
+}
+
+set file [open $::env(HANDOFF_LIB)]
+set view [read $file]
+close $file
+# write_timing_model times the clock tree paths without the SDC's derates (cell and net delays),
+# as the slice's views have them too, so they are set to 1 for this.
+foreach {side type} {-early -cell_delay -late -cell_delay -early -net_delay -late -net_delay} {
+  set_timing_derate $side $type 1.0
+}
+sta::worst_slack_cmd max
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  set written [liberty_tree_paths $view $port]
+  if {[dict size $written] != 2} {
+    error "top views: write_timing_model wrote no clock tree paths for $port"
+  }
+  set sinks {}
+  # all_registers counts the slices too, by their views' clock-to-output arcs.
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    if {[string match u_slice_* [get_full_name [get_cells -of_objects $pin]]]} continue
+    lappend sinks $pin {min {rise 0 fall 0} max {rise 0 fall 0}}
+  }
+  if {[get_full_name $clock] eq "clk"} {
+    foreach pin [get_pins u_slice_*/clk] { lappend sinks $pin $slice_trees }
+  }
+  # Arrivals count from the clock's first edge; the paths count from the edge that they carry.
+  # Both clocks rise at 0 and fall at half their period (constraints/otoro_cgra.func.sdc).
+  set edge_time [dict create rise 0.0 fall [expr {[get_property $clock period] / 2.0}]]
+  set bounds {}
+  foreach {pin tree} $sinks {
+    foreach bound {min max} {
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${bound}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set time [expr {$arrival - [dict get $edge_time $edge] + [dict get $tree $bound $edge]}]
+        set key "$bound $edge"
+        if {![dict exists $bounds $key] || ($bound eq "min" ? $time < [dict get $bounds $key] : $time > [dict get $bounds $key])} {
+          dict set bounds $key $time
+        }
+      }
+    }
+  }
+  if {[dict size $bounds] != 4} {
+    error "top views: no clock arrival at the sinks of [get_full_name $clock]"
+  }
+  puts [format "top views: %s clock tree paths, ps (written by write_timing_model -> written here)" $port]
+  foreach key {{min rise} {min fall} {max rise} {max fall}} {
+    puts [format "top views:   %-8s %9.2f -> %9.2f" $key [dict get $written {*}$key] [dict get $bounds $key]]
+  }
+  # Each value in the pin's two clock tree path arcs is replaced in place.
+  regexp -indices "\n\\s*pin\\(\"$port\"\\) ." $view at
+  set start [lindex $at 1]
+  foreach bound {min max} {
+    set arc [string first "timing_type : ${bound}_clock_tree_path;" $view $start]
+    foreach edge {rise fall} {
+      set value [string first "values(\"" $view [string first "cell_$edge\(scalar\)" $view $arc]]
+      set first [expr {$value + 8}]
+      set last [expr {[string first "\"" $view $first] - 1}]
+      set view [string replace $view $first $last [format %.5f [dict get $bounds "$bound $edge"]]]
+    }
+  }
+}
+if {$view eq ""} { error "top views: the view came out empty" }
+set file [open $::env(HANDOFF_LIB) w]
+puts -nonewline $file $view
+close $file
+
 # PHYSICAL VIEW
 if {[env_var_exists_and_non_empty HANDOFF_LEF]} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
