@@ -52,8 +52,8 @@ if {[info exists ::env(OTORO_INPUT_HOLD_MARGIN)]} { set in_min [expr {-$::env(OT
 
 # The flow also takes the inputs' maximum delay OTORO_INPUT_SETUP_MARGIN ps later
 # (flow/otoro_cgra/config.mk). The budgets count from the mean arrival of the registers that the
-# timing sees: at the top, with the slices as their views, its own registers and the slices' clock
-# pins; in the project's flat timing, every register of the block, whose mean came 22.5 ps later at
+# timing sees: at the top, with the slices as hardened blocks, its own registers; in the project's
+# flat timing, every register of the block, whose mean came 22.5 ps later at
 # SS on release run 5's base top (573.3 against 595.8 ps), so that flat timing read m_axis_tready
 # into the output FIFO at -16.4 ps where sign-off read +8.0 ps (record "Release run 5"). Without the
 # variable, as in sign-off and flat timing, it is 0.

@@ -66,6 +66,17 @@ puts "top views: dropped $dropped set_driving_cell lines from $::env(HANDOFF_SDC
 read_sdc $::env(HANDOFF_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# MEAN ARRIVALS
+# The port budgets count from each clock's mean register arrival (the SDC's at_mean_arrival), which
+# integration adds to the clock's arrival at the pin. Kept for the integration notes.
+set clocks_file [open [file rootname $::env(HANDOFF_VIEW_SDC)].clocks.tsv w]
+puts $clocks_file "clock\tcorner\tmean_arrival_ps\tmin_rise_ps\tmax_rise_ps"
+foreach clock [all_clocks] {
+  set mean [mean_clock_arrival [get_full_name $clock]]
+  puts [format "top views: %s mean register arrival %.2f ps" [get_full_name $clock] $mean]
+  dict set means [get_full_name $clock] $mean
+}
+
 # TIMING VIEW
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
@@ -149,6 +160,8 @@ foreach clock [all_clocks] {
   foreach key {{min rise} {min fall} {max rise} {max fall}} {
     puts [format "top views:   %-8s %9.2f -> %9.2f" $key [dict get $written {*}$key] [dict get $bounds $key]]
   }
+  puts $clocks_file [format "%s\t%s\t%.2f\t%.2f\t%.2f" [get_full_name $clock] $corner \
+    [dict get $means [get_full_name $clock]] [dict get $bounds "min rise"] [dict get $bounds "max rise"]]
   # Each value in the pin's two clock tree path arcs is replaced in place.
   regexp -indices "\n\\s*pin\\(\"$port\"\\) ." $view at
   set start [lindex $at 1]
@@ -162,6 +175,7 @@ foreach clock [all_clocks] {
     }
   }
 }
+close $clocks_file
 if {$view eq ""} { error "top views: the view came out empty" }
 set file [open $::env(HANDOFF_LIB) w]
 puts -nonewline $file $view
