@@ -3,7 +3,7 @@ Otoro-CGRA integration notes
 
 Otoro-CGRA is delivered as one hard block, ``otoro_cgra``, with the eight ``otoro_slice`` column slices merged into its GDS. We deliver two revisions of the layout on the same netlist. The base revision is 580.32 x 257.31 um. The narrowed revision gives a strip along the north edge to the vision DSP next to us and is 580.32 x 244.35 um. Both revisions have the same ports, the same slice placements and the same pins on the west, east and south edges. This note gives what the SoC team needs to place, power, clock and time the block. The port behaviour is in "Otoro-CGRA interface" and is not repeated here.
 
-The IR drop below comes from release run 5 (record "Release run 5"); the outline, pins and scan chains from release run 4 (record "Release run 4"), the same as release run 2's and compared equal between the revisions in release run 5. The clock arrivals, the power estimate and the hand-off timings still come from release run 2 (record "Release run 2") and the views that ``make handoff`` wrote from that run: release run 4's views were written, but their clock-tree figures were found inconsistent (see "Open items") and were not taken over. Figures that rest on the SRAM macros' typical-only Liberty are marked as estimates.
+The IR drop, the clock arrivals, the power estimate, the scan chains and the hand-off's own figures below come from release run 5 (record "Release run 5") and the views that ``make handoff`` wrote from its databases; the outline and pins from release run 2 (record "Release run 2"), which release run 5's pin lists repeat (the same counts on every edge and layer) and its layout comparison found equal between the revisions. Figures that rest on the SRAM macros' typical-only Liberty are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -73,7 +73,7 @@ Power
 
 The top layer of the block's grid is M7. ``VDD`` and ``VSS`` are pins on it, as vertical straps 0.544 um wide, alternating, one pair every 10.8 um across the die, in segments along its full height. The LEF of release run 2 gives 166 ``VDD`` and 164 ``VSS`` shapes in both revisions. The SoC connects to them from M8.
 
-The specification allows 3% of the supply as static IR drop per rail for the whole block, measured from these pins. We split it into 2% for the slice and 1% for the top's grid. The SoC's own drop to the pins comes on top of this and must be budgeted by the SoC. Sign-off feeds each rail at the M7 pins and draws the power at TT on the workload (357.3 mW at 0.7 V in release run 2).
+The specification allows 3% of the supply as static IR drop per rail for the whole block, measured from these pins. We split it into 2% for the slice and 1% for the top's grid. The SoC's own drop to the pins comes on top of this and must be budgeted by the SoC. Sign-off feeds each rail at the M7 pins and draws the power at TT on the workload (358.5 mW base, 359.3 mW narrowed, at 0.7 V in release run 5).
 
 .. list-table:: Static IR drop, release run 5
    :header-rows: 1
@@ -124,9 +124,11 @@ Clocks
 
 Because ``axil_clk`` is timed as a clock generated from ``clk``, every path between the two domains is synchronous. The divider and the two clock roots must therefore be balanced at the SoC level, so that both pins see aligned rising edges. Setup uncertainty is 32 ps and hold uncertainty 8 ps in the block's own constraints.
 
-Each clock enters at its pin on the north edge. The earliest and latest arrivals below are the timing views' ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge), taken over every register of the block, the slices' registers included through their own views. The mean is sign-off's mean arrival at the top's own registers, which the port budgets refer to.
+Each clock enters at its pin on the north edge. The earliest and latest arrivals below are the timing views' ``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge, without on-chip variation), taken over every register of the block, the slices' registers included through their own views. The mean is the mean arrival at the top's own registers (half-way between early and late, with the block's derates), which the port budgets refer to. All are counted from the edge at the clock pin, with no driving cell, as in the views; sign-off's constraints put ``BUFx4_ASAP7_75t_R`` on the pin, which made its mean 13.0 ps later at SS on release run 5's base top (the reference register's late arrival 572.1 ps against 559.1 ps without the driver).
 
-.. list-table:: Clock arrivals, release run 2
+``write_timing_model`` picks each clock's latest sink by its latency, which at a slice's clock pin counts the slice view's own tree, but writes the arrival at that pin alone: release run 5's views as written gave ``clk`` a latest path below its earliest at FF in the base revision and at every corner in the narrowed one (205.8 against 298.3 ps, base, FF). The hand-off's top-view script computes both bounds again, over the top's registers and the slices' clock pins plus the slice view's tree, and writes them into the view; where the tool's sink was a top register, its figure and the script's are equal to 0.01 ps. ``otoro_cgra_clocks.csv`` in the hand-off holds the table below.
+
+.. list-table:: Clock arrivals, Release run 5
    :header-rows: 1
 
    * - revision
@@ -138,48 +140,48 @@ Each clock enters at its pin on the north edge. The earliest and latest arrivals
      - ``axil_clk`` mean (ps)
    * - base
      - SS
-     - 476.9
-     - 660.0
-     - 545.2
-     - 544.5 to 557.3
-     - 567.1
+     - 476.5
+     - 630.3
+     - 523.8
+     - 543.9 to 556.5
+     - 550.2
    * - base
      - TT
-     - 359.8
-     - 499.0
-     - 409.8
-     - 408.5 to 418.0
-     - 423.0
+     - 362.9
+     - 477.9
+     - 396.9
+     - 407.9 to 417.5
+     - 412.7
    * - base
      - FF
-     - 293.4
-     - 408.7
-     - 334.1
-     - 331.8 to 339.7
-     - 342.3
+     - 298.3
+     - 394.9
+     - 325.1
+     - 331.3 to 339.2
+     - 335.2
    * - narrowed
      - SS
-     - 442.1
-     - 626.2
-     - 514.5
-     - 545.9 to 558.5
-     - 565.7
+     - 447.3
+     - 547.4
+     - 491.0
+     - 567.5 to 581.9
+     - 574.5
    * - narrowed
      - TT
-     - 334.1
-     - 473.2
-     - 386.0
-     - 409.3 to 418.9
-     - 422.4
+     - 337.5
+     - 430.9
+     - 372.7
+     - 425.3 to 436.6
+     - 430.7
    * - narrowed
      - FF
-     - 272.9
-     - 387.0
-     - 314.2
-     - 332.4 to 340.3
-     - 342.0
+     - 275.3
+     - 365.1
+     - 305.3
+     - 345.1 to 354.8
+     - 349.8
 
-The spread of ``clk`` in release run 2 is 183 to 184 ps at SS and 114 to 115 ps at FF in both revisions. An SoC analysis with the timing views needs no more than the arrivals above, because every arc of the views was computed with the block's propagated clocks. The spread matters only to an analysis that times the block flat.
+The spread of ``clk`` in release run 5 is 153.9 ps (base) and 100.1 ps (narrowed) at SS, and 96.6 and 89.8 ps at FF. An SoC analysis with the timing views needs no more than the arrivals above, because every arc of the views was computed with the block's propagated clocks. The spread matters only to an analysis that times the block flat.
 
 Port budgets
 ------------
@@ -226,7 +228,7 @@ Scan
 
 The block has 20 scan chains between ``scan_in[19:0]`` and ``scan_out[19:0]``. ``scan_en`` high shifts every chain, and ``test_mode`` high enables the clock gates for test. Both must be 0 in functional mode, where ``scan_out`` reads 0. In the ``shift`` mode both clocks run at 100 MHz with aligned edges.
 
-.. list-table:: Scan chains, release run 2
+.. list-table:: Scan chains, release run 5
    :header-rows: 1
 
    * - chains
@@ -246,34 +248,34 @@ The block has 20 scan chains between ``scan_in[19:0]`` and ``scan_out[19:0]``. `
      - ``clk``
      - 1,954 each
 
-The chain lengths are those of release run 2 (``scan_chains.txt`` of both levels) and are the same in both revisions. Every scan flop inverts (SI to QN), so a chain of odd length (the slices' chain 0, 1,427 flops) delivers its input inverted at ``scan_out``. ``scan_out`` is the last flop's output gated by ``scan_en``. A full load takes 1,954 shift cycles, 19.5 us at 100 MHz.
+The chain lengths are those of release run 5 (``scan_chains.txt`` of both levels), the same as release run 2's, and are the same in both revisions. Every scan flop inverts (SI to QN), so a chain of odd length (the slices' chain 0, 1,427 flops) delivers its input inverted at ``scan_out``. ``scan_out`` is the last flop's output gated by ``scan_en``. A full load takes 1,954 shift cycles, 19.5 us at 100 MHz.
 
 Power estimate
 --------------
 
-Sign-off's power at TT on the testbench's workload run (3,497 ns) gives the following. The slice figures come from the slice's own run and enter the top as its eight slices.
+Sign-off's power at TT on the testbench's workload run (3,497 ns) gives the following (the ``power`` figures of release run 5's three sign-off runs). The slice figures come from the slice's own run and enter the top as its eight slices.
 
-.. list-table:: Power at TT on the workload, release run 2
+.. list-table:: Power at TT on the workload, release run 5
    :header-rows: 1
 
    * - figure
      - base
      - narrowed
    * - whole block (mW)
-     - 357.3 (estimate)
-     - 357.3 (estimate)
+     - 358.5 (estimate)
+     - 359.3 (estimate)
    * - eight slices (mW)
-     - 8 x 43.0 = 344.1 (estimate)
+     - 8 x 42.95 = 343.6 (estimate)
      - the same
    * - SRAM macros within the slices (mW)
-     - 8 x 34.2 = 273.3 (estimate)
+     - 8 x 34.16 = 273.3 (estimate)
      - the same
    * - top's own cells (mW)
-     - 13.2
-     - 13.2
+     - 14.9
+     - 15.7
    * - energy over the workload (nJ)
-     - 1,249.6 (estimate)
-     - 1,249.5 (estimate)
+     - 1,253.8 (estimate)
+     - 1,256.6 (estimate)
 
 What rests on typical-only views
 --------------------------------
@@ -289,7 +291,7 @@ The top's own logic and the slices' logic away from the SRAMs are timed with the
 Using the views
 ---------------
 
-``make handoff`` writes every view of both revisions into ``build/handoff/`` from the final databases of ``make signoff``. ``HANDOFF_FROM`` points it at another clone's build folder, and each input folder has a variable of its own in ``flow/handoff.mk``. On release run 2 it took 94 s on three threads.
+``make handoff`` writes every view of both revisions into ``build/handoff/`` from the final databases of ``make signoff``. ``HANDOFF_FROM`` points it at another clone's build folder, and each input folder has a variable of its own in ``flow/handoff.mk``. On release run 5's databases it took about 90 s on three threads.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +314,8 @@ Using the views
      - the constraints of each mode as sign-off read them
    * - ``otoro_cgra_pins.csv``
      - pin list
+   * - ``otoro_cgra_clocks.csv``
+     - both revisions' clock arrivals at each corner (the table under "Clocks"), one level up
    * - ``otoro_slice/``
      - the slice's LEF, timing views at each corner, GDS, netlist and SPEF at each corner
    * - ``MANIFEST.csv``
@@ -321,7 +325,7 @@ Each timing view is written in an OpenROAD session of its own with only its corn
 
 The constraints source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which finds the register nearest the mean arrival once the clock tree is propagated. A reader without that helper can take the budgets from the table above against the mean of the clock table.
 
-The SPEF files come from sign-off's extraction, which uses the kit's single RC model, and the three corners' files are the same. They use ``|`` as the hierarchy divider, because some clock-net names contain a literal slash (``clknet_4_7_0_u_output_fifo/g_entry[7].entry_clock``). OpenSTA reads ``otoro_cgra.v`` with the typical SPEF as they are. It leaves 614 drivers unannotated, all of them without loads (unread inputs, the clock tree's dummy loads and the slices' unused outputs).
+The SPEF files come from sign-off's extraction, which uses the kit's single RC model, and the three corners' files are the same. They use ``|`` as the hierarchy divider, because some clock-net names contain a literal slash (``clknet_4_7_0_u_output_fifo/g_entry[7].entry_clock``). OpenSTA reads ``otoro_cgra.v`` with the typical SPEF as they are. With the slashes made plain and ``|`` as the divider, the view sessions on release run 5's base top leave 572 drivers unannotated, all of them without loads (13 unread inputs, 365 dummy loads of the clock tree, and the slices' unused outputs).
 
 The merged GDS holds the shapes of every standard cell twice, once from the top's library and once from the slice's GDS. The geometry is the same, as the layout comparison shows, but a count of shapes reads twice the real number.
 
@@ -335,16 +339,15 @@ Checks
 - the west, east and south pins are identical, and the north pins keep their layer, x and order
 - the narrowed die is shorter by at least 5% of the base height rounded up to whole rows, and nothing of the narrowed revision lies above its north edge
 
-It passed all 16 items on release run 2 in 136 s on three threads (record "Layout comparison on bad inputs").
+It passed all 16 items on release run 2 in 136 s on three threads (record "Layout comparison on bad inputs"), and again on release run 5.
 
 Open items
 ----------
 
-In release run 5 the slice is signed off (SIGNOFF PASS); the tops are not, and no views of that run have been written or released. The open items, each with its figure in ``signoff/pending`` or the record "Release run 5", are:
+In release run 5 the slice is signed off (SIGNOFF PASS); the tops are not. Its views have been written (``make handoff``, the figures above) but not released. The open items, each with its figure in ``signoff/pending`` or the record "Release run 5", are:
 
 - the deck's rule M4.W.3 at the tops' sign-off (3,920 markers base, 4,323 narrowed), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars, which the top's sign-off does not draw; listed as the tool's, with the project's own check standing in. The SoC's own DRC, with the SRAMs' layout in place, sees these pads on the bars
-- flat timing: SS setup -16.4 ps from ``m_axis_tready`` into the output FIFO, a port budget counted from the flat design's reference register
-- the top's views of release run 4 gave ``clk`` a latest clock-tree path below its earliest (308.8 against 460.0 ps at SS, 192.5 against 287.0 ps at FF, base); not traced, and not yet written from release run 5
+- flat timing: SS setup -16.4 ps from ``m_axis_tready`` into the output FIFO, where sign-off read +8.0 ps: flat timing counts the port budget from the mean of every register, 22.5 ps later than the top's own mean. The flow now repairs the top's input paths with 30 ps of setup margin (``OTORO_INPUT_SETUP_MARGIN``), not yet in a release run
 - the slice views were kinder than flat timing on the east hops' setup by up to 10.5 ps at SS and 15.6 ps at FF in release run 4 (record "Slice views against flat timing"); not measured on release run 5
 
 A change to close any of these items can move the clock insertion, the port timing and the power given here, and the views must then be written again.
