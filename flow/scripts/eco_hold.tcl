@@ -98,9 +98,20 @@ foreach item $chosen {
   set y [expr {[lindex $location 1] / double($dbu)}]
   insert_buffer -buffer_cell $cell_name -load_pins [list [get_full_name $endpoint]] \
     -location [list $x $y] -buffer_name otoro_eco_hold_$index -net_name otoro_eco_hold_net_$index
-  puts [format "eco hold: otoro_eco_hold_%d (%s) ahead of %s, hold %.1f ps, setup %s ps" \
-    $index $cell_name [get_full_name $endpoint] $slack [expr {$setup > 1e29 ? "unchecked" : [format %.1f $setup]}]]
-  lappend touched [$net getName] otoro_eco_hold_net_$index
+  # insert_buffer appends a number to the names that it is given, so the new net is read back from
+  # the endpoint's pin (release run 5's base top: otoro_eco_hold_net_0 was not found by that name).
+  set new_net [$db_pin getNet]
+  if {$new_net eq "NULL" || [$new_net getName] eq [$net getName]} {
+    utl::error FLW 935 "eco hold: no buffer went ahead of [get_full_name $endpoint]"
+  }
+  set buffer ""
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [[$iterm getInst] getName] }
+  }
+  puts [format "eco hold: %s (%s) on net %s ahead of %s, hold %.1f ps, setup %s ps" \
+    $buffer $cell_name [$new_net getName] [get_full_name $endpoint] $slack \
+    [expr {$setup > 1e29 ? "unchecked" : [format %.1f $setup]}]]
+  lappend touched [$net getName] [$new_net getName]
   incr index
 }
 detailed_placement
