@@ -123,4 +123,9 @@ Project's checks (in ``make signoff``, beside the tops' sign-off):
 - layout comparison: 16 of 16 items pass; the slice cell in both merged GDS files has the hash of the slice's own GDS (``9ec545d9805393aa``), which release run 4's merged via cells had changed
 - ``make signoff`` ended at 03:46 with exit status 2 from ``signoff-verdicts`` (slice 0, tops 1): 4 h 56 min from start, of which the tops' detailed routing took 1 h 27 min
 
-Not run in this session: ``make handoff``, ``make check-correlation`` and ``signoff run ... --release`` on this run's databases.
+Run later, on this run's databases as they stood (the clone's build folder, only read):
+
+- ``signoff run signoff/otoro_slice.toml --release -j 4 --out build/signoff-release/otoro_slice`` in the clone at 4c76cc1 (04:22 to 04:49 next day): **SIGNOFF PASS**, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults; bench 32 MACs per cycle, latency 19 cycles, spread 0. The tops' release runs were not made on this run.
+- ``make handoff HANDOFF_FROM=<clone's build folder> HANDOFF_RUN="Release run 5"`` from the working checkout at commits 20c6c1b to c236a5b, into a folder of its own: 37 files, 706.4 MB, with the manifest (sign-off verdicts read as slice PASS, tops FAIL); about 90 s on three threads. As first written (20c6c1b), the top views gave ``clk`` a latest clock tree path below its earliest (base FF 205.8 against 298.3 ps; narrowed SS 283.7 against 447.3 ps): ``write_timing_model`` picks the latest sink by its latency, which at a slice's clock pin counts the slice view's own tree, but writes the arrival at that pin alone. The view script now computes both bounds again (commit 01975d8): base FF latest 394.9 ps, narrowed SS 547.4 ps; equal to the tool's figure to 0.01 ps wherever its sink was a top register. Clock arrivals and power from these views are in the integration notes.
+- ``make check-correlation`` with this run's exports (``OTORO_*`` paths to the clone's databases and flat-timing exports, 2 threads; 05:17 end, about 37 minutes, of which flat timing 18 and 15 minutes): at SS every group within 5.2 ps of flat timing or harder (1 MISS row: west hop ``u_slice_3 > u_slice_2`` setup, views 5.2 ps kinder against slacks of 105 ps; east hops 3.7 to 4.5 ps kinder); at FF the east hops' setup is 14.9 to 15.4 ps kinder (19.4 to 20.1 ps at flat timing's worst pin ``west_act_in[9]``) against slacks of 516 to 526 ps, 7 MISS rows; every hold row within 4.1 ps. The cause of the east hops' FF difference is not traced. Release run 4 read the same pattern (7.5 to 9.3 ps at SS, up to 15.6 ps at FF).
+- the hold-buffer round (``make top-eco-hold TOP_ECO_HOLD_MARGIN=8``) on a copy of this run's base top with the fixes of commits 620d8ad and 499b097: it placed its one buffer and then stopped with FLW-0932 ("net otoro_eco_hold_net_0 is gone"), since ``insert_buffer`` appends a number to the net name that it is given; the script reads the new net from the endpoint's pin since (commit 3d1d7bf).
