@@ -122,9 +122,13 @@ release: release-top
 
 # Each level ends with the threshold-voltage ECO round on its routed database (flow/scripts/eco.tcl),
 # on the flow's own extraction, which read hold 4 ps better than sign-off on the slice, hence the
-# margins. The tops then get hold buffers where that round leaves endpoints under the margin
-# (flow/scripts/eco_hold.tcl); where that round fails, the log says so and the files before it stand.
+# margins. The hold-buffer round (flow/scripts/eco_hold.tcl, make top-eco-hold) is left out of the
+# release run unless RELEASE_HOLD_ROUND = 1: its detailed routing reroutes the whole top (a copy of
+# release run 5's base top took 35 minutes for the first iteration on 4 threads, against 26 minutes
+# for the first of the flow's own), and release run 5's sign-off passed hold at +7.9 / +9.8 ps without
+# it. Where it runs and fails, the log says so and the files before it stand.
 RELEASE_ECO_MARGIN ?= 8
+RELEASE_HOLD_ROUND ?= 0
 
 release-slice:
 	$(MAKE) slice-place SLICE_VARIANT=base SLICE_CORES=$(RELEASE_CORES)
@@ -150,8 +154,9 @@ release-top-base:
 	  TOP_ROUTE_ITERATIONS=$(RELEASE_ROUTE_ITERATIONS)
 	$(MAKE) top-eco TOP_SLICE_STAGE=final TOP_CORES=$(RELEASE_TOP_CORES) \
 	  TOP_ECO_HOLD_MARGIN=$(RELEASE_ECO_MARGIN) TOP_ECO_SETUP_MARGIN=$(RELEASE_ECO_MARGIN)
-	$(MAKE) top-eco-hold TOP_SLICE_STAGE=final TOP_CORES=$(RELEASE_TOP_CORES) \
-	  TOP_ECO_HOLD_MARGIN=$(RELEASE_ECO_MARGIN) || echo "release-top-base: the hold-buffer round failed; the threshold-voltage round's files stand"
+	if [ "$(RELEASE_HOLD_ROUND)" = 1 ]; then $(MAKE) top-eco-hold TOP_SLICE_STAGE=final TOP_CORES=$(RELEASE_TOP_CORES) \
+	  TOP_ECO_HOLD_MARGIN=$(RELEASE_ECO_MARGIN) || echo "release-top-base: the hold-buffer round failed; the threshold-voltage round's files stand"; \
+	else echo "release-top-base: hold-buffer round left out (RELEASE_HOLD_ROUND=$(RELEASE_HOLD_ROUND))"; fi
 
 release-top-narrow:
 	$(MAKE) top-place-narrow TOP_SLICE_STAGE=final TOP_CORES=$(RELEASE_TOP_CORES)
@@ -159,8 +164,9 @@ release-top-narrow:
 	  TOP_ROUTE_ITERATIONS=$(RELEASE_ROUTE_ITERATIONS)
 	$(MAKE) top-eco-narrow TOP_SLICE_STAGE=final TOP_CORES=$(RELEASE_TOP_CORES) \
 	  TOP_ECO_HOLD_MARGIN=$(RELEASE_ECO_MARGIN) TOP_ECO_SETUP_MARGIN=$(RELEASE_ECO_MARGIN)
-	$(MAKE) top-eco-hold-narrow TOP_SLICE_STAGE=final TOP_CORES=$(RELEASE_TOP_CORES) \
-	  TOP_ECO_HOLD_MARGIN=$(RELEASE_ECO_MARGIN) || echo "release-top-narrow: the hold-buffer round failed; the threshold-voltage round's files stand"
+	if [ "$(RELEASE_HOLD_ROUND)" = 1 ]; then $(MAKE) top-eco-hold-narrow TOP_SLICE_STAGE=final TOP_CORES=$(RELEASE_TOP_CORES) \
+	  TOP_ECO_HOLD_MARGIN=$(RELEASE_ECO_MARGIN) || echo "release-top-narrow: the hold-buffer round failed; the threshold-voltage round's files stand"; \
+	else echo "release-top-narrow: hold-buffer round left out (RELEASE_HOLD_ROUND=$(RELEASE_HOLD_ROUND))"; fi
 
 # Each full run writes its figures to runs/signoff.csv. The top's levels check reads the slice's
 # run at its default folder.
