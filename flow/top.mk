@@ -82,6 +82,14 @@ TOP_REPORT = RUN_SCRIPT=$(TOP_FLOW)/report_groups.tcl RUN_LOG_NAME_STEM=3_place_
 TOP_SETTINGS = DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X \
   MACRO_ROWS_HALO_Y DONT_USE_CELLS POST_FLOORPLAN_TCL PLACE_SITE ASAP7_USE_VT CORNERS
 
+# A revision that starts from another's netlist gets it by the flow's copy, which keeps the copied
+# file's time: the netlist then reads older than the canonical RTL written beside it in the same
+# step, and any later flow make without the same settings (the back end's) synthesized the revision
+# again from the RTL and placed it again (release run 6: 15 minutes, the same netlist and placement).
+# The step's results are dated in their order once the step has ended.
+#   $(1) results folder
+otoro_netlist_time = touch $(addprefix $(1)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc)
+
 # $(1) variant, $(2) target suffix, $(3) extra settings, $(4) floorplan targets, $(5) netlist it starts from
 define top_stages
 .PHONY: top-synth$(2) top-floorplan$(2) top-place$(2) top-report$(2) top-check$(2)
@@ -94,6 +102,7 @@ $$(TOP_BUILD)/$(1)/synth.v: $$(TOP_ABSTRACT)/otoro_slice.lef $$(TOP_ABSTRACT)/ot
 	$$(call otoro_refresh,$$(TOP_RESULTS)/$(1),1_1_yosys_canonicalize.rtlil,$$(TOP_SETTING_FILES) $$(TOP_RESULTS)/$(1)/inputs.txt)
 	$$(call otoro_refresh,$$(TOP_RESULTS)/$(1),2_1_floorplan.odb,$$(TOP_HOOK_FILES))
 	$$(call top_run,$(1)) $(3) synth
+	$$(if $(3),$$(call otoro_netlist_time,$$(TOP_RESULTS)/$(1)))
 	mkdir -p $$(TOP_BUILD)/$(1)
 	cp -p $$(TOP_RESULTS)/$(1)/1_2_yosys.v $$@
 
