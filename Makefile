@@ -112,10 +112,14 @@ signoff:
 
 SIGNOFF_RUNS = otoro_slice otoro_cgra otoro_cgra-narrow
 
+# A run whose failures are all on the pending list ends SIGNOFF OPEN with exit 0, and is not signed
+# off: only the verdict PASS in its report counts.
 signoff-verdicts:
 	status=0; for run in $(SIGNOFF_RUNS); do \
 	  code=$$(cat $(SIGNOFF_OUT)/$$run.status 2>/dev/null || echo missing); \
-	  echo "signoff $$run: exit $$code"; [ "$$code" = 0 ] || status=1; \
+	  verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(SIGNOFF_OUT)/$$run/report.json 2>/dev/null || echo missing); \
+	  echo "signoff $$run: exit $$code, verdict $$verdict"; [ "$$code" = 0 ] && [ "$$verdict" = PASS ] || status=1; \
 	done; exit $$status
 
 release: release-top
