@@ -93,9 +93,17 @@ foreach item $chosen {
   set db_pin [sta::sta_to_db_pin $endpoint]
   set net [$db_pin getNet]
   set inst [$db_pin getInst]
-  set location [$inst getLocation]
-  set x [expr {[lindex $location 0] / double($dbu)}]
-  set y [expr {[lindex $location 1] / double($dbu)}]
+  # A slice's pin lies far from the slice's origin: the buffer goes to the pin itself (release run 7
+  # placed those at the slices' south-west corners). A register's origin is next to its pin.
+  if {[[$inst getMaster] isBlock]} {
+    set box [$db_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  } else {
+    set location [$inst getLocation]
+    set x [expr {[lindex $location 0] / double($dbu)}]
+    set y [expr {[lindex $location 1] / double($dbu)}]
+  }
   insert_buffer -buffer_cell $cell_name -load_pins [list [get_full_name $endpoint]] \
     -location [list $x $y] -buffer_name otoro_eco_hold_$index -net_name otoro_eco_hold_net_$index
   # insert_buffer appends a number to the names that it is given, so the new net is read back from
@@ -128,7 +136,33 @@ global_route -end_incremental -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_hold_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-detailed_route {*}$route_args
+# The router can stop with DRT-1231 at a pin without an access point on a net that no edit touched
+# (release run 7's narrowed top: u_output_fifo/g_entry[17].stored[126]'s SE, ten minutes in). That
+# net's wires are destroyed too, its guides kept, and the route run again, a few rounds at most.
+proc otoro_route_eco {} { detailed_route {*}$::route_args }
+set rounds [expr {[env_var_exists_and_non_empty OTORO_ECO_ROUTE_ROUNDS] ? $::env(OTORO_ECO_ROUTE_ROUNDS) : 6}]
+for {set round 1} {1} {incr round} {
+  set route_log ""
+  if {![catch {tee -variable route_log otoro_route_eco} message]} break
+  if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    utl::error FLW 936 "eco hold: detailed routing stopped ($message)"
+  }
+  if {$round >= $rounds} {
+    utl::error FLW 937 "eco hold: detailed routing stopped at a pin without access in $round rounds, the last at $pin_name"
+  }
+  # The router prints the database's name, brackets escaped; the plain name is tried too.
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 938 "eco hold: no net found at $pin_name, where detailed routing found no access"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  utl::info FLW 14 "eco hold: round $round stopped at $pin_name without access; wires of net [$net getName] destroyed, routing again"
+}
 if {![design_is_routed]} { utl::error FLW 933 "eco hold: nets left unrouted" }
 filler_placement $::env(FILL_CELLS)
 global_connect
