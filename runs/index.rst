@@ -376,3 +376,43 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
      - not read
      - "Release run 5"
+   * - release 6
+     - slice and top
+     - stopped by the machine's replacement while the tops were in their clock tree; the slice's sign-off had passed; no file kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - "Release run 6"
+   * - release 7
+     - slice
+     - GDS from a clean clone, ECO round; sign-off PASS, and PASS at ``--release``
+     - +1.6 (sign-off, SS)
+     - 0.0
+     - +8.3 ps
+     - 0
+     - 0 (router); deck passes
+     - 53.09%
+     - "Release run 7"
+   * - release 7, base and narrowed
+     - top
+     - GDS from a clean clone, ECO round; sign-off OPEN (base, tool's M4.W.3 alone; FAIL at ``--release``) and FAIL (narrowed, hold)
+     - +8.0 and +8.5 (sign-off, SS)
+     - 0.0
+     - +0.3 and -1.4 ps at FF
+     - 0, without ``-allow_congestion``
+     - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
+     - 78.1% (top's core with the slice abstracts)
+     - "Release run 7"
+   * - hold round, narrowed
+     - top
+     - hold-buffer round on release run 7's narrowed top: 25 buffers; detailed routing did not converge (308 violations); not used
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 308 (router)
+     - unchanged
+     - "Release run 7"

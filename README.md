@@ -4,55 +4,59 @@ Otoro-CGRA is a 4x8 coarse-grained reconfigurable array of processing elements f
 
 ![Top routed with the eight slices](doc/images/otoro_cgra_routed.png)
 
-The picture is the routed base top of release run 5 after its ECO round, as the flow's final report draws it (`make pictures` copies such pictures from the flow's reports; these were copied from the release run's build): the eight slices on one row and the top's own cells in the bands and columns around them. `doc/images/otoro_cgra_clocks.png` shows the top's clock tree, `doc/images/otoro_slice_routed.png` the slice of release run 5 with its macro column on the west edge, and `doc/images/otoro_cgra_narrow_routed.png` the narrowed revision.
+The picture is the routed base top of release run 7 after its ECO round, as the flow's final report draws it (`make pictures` copies such pictures from the flow's reports; these were copied from the release run's build, from its ECO round's reports): the eight slices on one row and the top's own cells in the bands and columns around them. `doc/images/otoro_cgra_clocks.png` shows the top's clock tree, `doc/images/otoro_slice_routed.png` the slice of release run 7 with its macro column on the west edge, and `doc/images/otoro_cgra_narrow_routed.png` the narrowed revision.
+
+## Release 1.0
+
+Release 1.0 is commit 52ce782 (annotated tag `v1.0`), the commit that release run 7 built: `make signoff` from a clean clone beside the working checkout, so that sign-off compared the locked limits, run as one command in 2 h 48 min (record "Release run 7", `runs/release-7.rst`). **The block is not signed off**: the slice is (SIGNOFF PASS, and PASS at `--release`); the base top ends SIGNOFF OPEN on the one pending row, the tool's (FAIL at `--release` on that rule alone); the narrowed top ends SIGNOFF FAIL on hold, -1.4 ps at one endpoint. The hand-off (`make handoff`) was built from release run 7's databases, and `make compare` passed on them. Later commits carry the records, the integration notes and three flow fixes not yet in a release run (listed under Open). `runs/signoff.csv` holds release run 7's rows; the table of runs is `runs/index.rst`.
 
 ## Targets and results
 
-The figures come from the record "Release run 5" (`runs/release-5.rst`): `make signoff` from a clean clone at commit 7efea30, beside the working checkout so that sign-off compared the locked limits, on the RTL frozen at commit b9ad013, fast-forwarded while the tops were built to commit 4c76cc1 (the pending list and the hold-buffer round's script; the slice's flow and constraints are the same), where the slice's sign-off was run once more by its own command because its first run failed only on a pending row that its passing slew had left stale. `runs/signoff.csv` holds the run's rows. The table of runs is `runs/index.rst`.
+Every figure below comes from release run 7 at commit 52ce782 (record "Release run 7") unless its row names another record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock `clk`, setup at SS | 937.5 MHz, no violation | slice +1.6 ps, top +8.0 ps, narrowed top +12.1 ps (sign-off) | "Release run 5" |
-| hold at FF | no violation | slice +8.3 ps, top +7.9 ps, narrowed top +9.8 ps (sign-off) | "Release run 5" |
+| clock `clk`, setup at SS | 937.5 MHz, no violation | slice +1.6 ps, top +8.0 ps, narrowed top +8.5 ps (sign-off) | "Release run 7" |
+| hold at FF | no violation | slice +8.3 ps, top +0.3 ps; narrowed top **-1.4 ps** at one endpoint (`u_skew` into `u_slice_0/west_tag_in[32]`) | "Release run 7" |
 | clock `axil_clk` | 468.75 MHz, divided from `clk`, synchronous | timed with `clk` at the top; its tree balanced to `clk` by root delays | "Top clock tree by region" |
-| clock skew and slew | neighbouring slice pins within 15 ps; clock-pin slew 60 ps at TT | slice pins at most 14.8 ps apart at SS (flat timing); clock-pin slew 47.8 ps (top), 36.3 ps (narrowed), 48.0 ps (slice) at TT | "Release run 5" |
-| port registers | within 5% of the period of the mean (53.3 ps, sign-off's bar) | 36.6 ps (top), 37.4 ps (narrowed), 29.3 ps (slice) at worst | "Release run 5" |
-| slice utilization | 53% | 53.087% routed (`checks/targets.py`) | "Release run 5" |
-| channels between slices | at most 12 um | seven of 10.008 um | `checks/targets.py channels`, "Release run 5" |
-| routing layers | slices M1-M6, top M1-M7 | all routed to 0 violations; routing and LVS pass at every level; DRC passes in the slice and fails in the tops on one rule inside the slices (see Open) | "Release run 5" |
-| SLVT share | at most 25% at each level | slice 0.58%, top 2.06% | `checks/targets.py slvt`, "Release run 5" |
-| static IR drop | at most 3% per rail, 2% slice and 1% top | slice 1.195% VDD, 0.742% VSS; top 0.508% and 0.678%, narrowed 0.533% and 0.527%; sums 1.702% and 1.420% | "Release run 5" |
-| electrical | slew 320 ps, capacitance | pass at every level: slice 245.5 ps, top 273.4 ps, narrowed 266.8 ps at worst | "Release run 5", "Slice scan-enable slew" |
-| throughput | 32 MACs per cycle | 32 | bench run `workload`, "Release run 5" |
-| latency | at most 24 cycles, the same for every vector | 19 cycles, spread 0 | bench run `workload`, "Release run 5" |
-| size | about 207,000 placed cells | 8 x 23,501 + 20,598 = 208,606 placed; 8 x 21,609 + 18,102 logic cells; 246,949 routed with trees and hold buffers | `checks/targets.py size`, "Release run 5" |
-| narrowed revision | 5% of the height to the north; pins kept | 12.96 um strip (5.04%); pins, slice places, slice cell and the strip compared equal with the base revision (16 of 16) | "Release run 5" |
-| slice views | the top's timing with the views within a few ps of flat timing | release run 4: within 3.5 ps on every port group but the east hops' setup, 7.5 to 9.3 ps kinder at SS and up to 15.6 ps at FF; not measured on release run 5 | "Slice views against flat timing", "Release run 4" |
+| clock skew and slew | neighbouring slice pins within 15 ps; clock-pin slew 60 ps at TT | slice pins at most 2.6 ps apart at SS (flat timing); clock-pin slew 49.7 ps (top), 45.0 ps (narrowed), 48.0 ps (slice) at TT | "Release run 7" |
+| port registers | within 5% of the period of the mean (53.3 ps, sign-off's bar) | 49.2 ps (top), 36.0 ps (narrowed), 29.3 ps (slice) at worst | "Release run 7" |
+| slice utilization | 53% | 53.087% routed (`checks/targets.py`) | "Release run 7" |
+| channels between slices | at most 12 um | seven of 10.008 um | `checks/targets.py channels`, "Release run 7" |
+| routing layers | slices M1-M6, top M1-M7 | all routed to 0 violations, 0 global-route overflow without `-allow_congestion`; routing and LVS pass at every level; DRC passes in the slice and fails in the tops on one rule inside the slices (see Open) | "Release run 7" |
+| SLVT share | at most 25% at each level | slice 0.58%, top 2.59% | `checks/targets.py slvt`, "Release run 7" |
+| static IR drop | at most 3% per rail, 2% slice and 1% top | slice 1.195% VDD, 0.742% VSS; top 0.490% and 0.461%, narrowed 0.687% and 0.543%; sums 1.685% and 1.202% (base) | "Release run 7" |
+| electrical | slew 320 ps, capacitance | pass at every level: slice 245.5 ps, top 282.3 ps, narrowed 279.5 ps at worst | "Release run 7" |
+| throughput | 32 MACs per cycle | 32 | bench run `workload`, "Release run 7" |
+| latency | at most 24 cycles, the same for every vector | 19 cycles, spread 0 | bench run `workload`, "Release run 7" |
+| size | about 207,000 placed cells | 8 x 23,501 + 20,609 = 208,617 placed; 8 x 21,609 + 18,102 logic cells; 247,056 routed with trees and hold buffers | `checks/targets.py size`, "Release run 7" |
+| narrowed revision | 5% of the height to the north; pins kept | 12.96 um strip (5.04%); pins, slice places, slice cell and the strip compared equal with the base revision (16 of 16) | `make compare`, "Release run 7" |
+| slice views | the top's timing with the views within a few ps of flat timing | within 5.1 ps at SS (2 west-hop rows at 5.1 against a 5.0 ps limit) and on every hold row; east hops' setup 14.7 to 15.8 ps kinder at FF, at over 500 ps of slack | `make check-correlation`, "Release run 7" |
 | verification | bench, coverage 90%, mutants | bench, coverage 100% lines and branches and mutants pass at sign-off at both levels | sign-off runs, CI |
-| scan | 20 chains, shift through every chain | all 20 chains shift on the routed netlists of both levels | `checks/scan_shift.py`, "Release run 5" |
-| flat timing | hops, activation link, load bus, result bus, scan at SS and FF | every hop and bus passes at SS and FF in both modes; one miss: SS setup -16.4 ps from `m_axis_tready` into the output FIFO, a port budget counted from the flat design's reference register | `checks/flat_timing.sh`, "Release run 5" |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; both tops: SIGNOFF FAIL on the deck's rule M4.W.3 alone, 28 checks passed each (listed as the tool's, below); 6 of 6 project targets pass | "Release run 5" |
+| scan | 20 chains, shift through every chain | all 20 chains shift on the routed netlists of both levels | `checks/scan_shift.py`, "Release run 7" |
+| flat timing | hops, activation link, load bus, result bus, scan at SS and FF | base top: every group passes in both modes at SS and FF (worst setup +8.0 ps, hold +0.3 ps); the narrowed top is not timed flat | `checks/flat_timing.sh`, "Release run 7" |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (29 checks at `--release`); base top: OPEN, 28 checks passed, `--release` FAIL on M4.W.3 alone; narrowed top: FAIL on hold, 27 passed; 6 of 6 project targets pass | "Release run 7" |
 
 ## Status
 
 Closed:
-- specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table (`doc/design_review.rst`)
+- specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table (`doc/design_review.rst`) and integration notes (`doc/integration.rst`, release run 7's figures)
 - reference model and generated cases, full RTL of both levels, self-checking testbench of twelve runs, which CI also runs from random initial flop and memory contents
 - RTL freeze at commit b9ad013 (`doc/plan.rst`, "RTL freeze"); later RTL changes must cite a report, a review finding or a failing test
-- the slice: SIGNOFF PASS in release run 5 (slew 245.5 ps with the fanout limit of commit c2536a0)
-- the tops in release run 5: setup, hold, clocks, electrical, IR, LVS, routing and levels pass at sign-off in both revisions (28 checks each); the LVS short and the deck's M4 bend and spacing rules of release run 4 are gone with the renamed via cells of the GDS merge (record "Via cells in the top's GDS merge")
-- the top's global route without `-allow_congestion`: 0 overflow in both revisions (release runs 3 to 5)
-- the slice views: check arcs derated over the data slew and an earliest clock-to-output arc; the correlation check (`make check-correlation`)
-- the project's own checks: floorplan and pin comparison, layout comparison (16 of 16 in release run 5), four-state simulation, scan shift simulation, flat timing, utilization, channels, SLVT share and IR drop added per rail
+- the slice: SIGNOFF PASS in release run 7, and at `--release`
+- `make signoff` as one command from a clean clone: 2 h 48 min in release run 7 (target 6 h)
+- the tops in release run 7: setup, clocks, electrical, IR, LVS, routing and levels pass at sign-off in both revisions, hold in the base one; 0 global-route overflow without `-allow_congestion`
+- flat timing of the base top in both modes at SS and FF, with the input setup margin (release run 5's -16.4 ps at `m_axis_tready` is gone)
+- hand-off views of both revisions and of the slice (`make handoff`, 37 files with a manifest) and the layout comparison (16 of 16) on release run 7's databases
+- the project's own checks: floorplan and pin comparison, layout comparison, four-state simulation, scan shift simulation, flat timing, utilization, channels, SLVT share, IR drop added per rail, size against the estimate, die areas
 
-Open (each sign-off item in `signoff/pending` with its figure):
-- the tops are not signed off: SIGNOFF FAIL in release run 5 on the deck's rule M4.W.3 alone (3,920 markers base, 4,323 narrowed), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars; the SRAMs have no layout, the slice's own sign-off draws them as their pins and passes, the top's draws nothing there. Listed in `signoff/pending` as the tool's (reason 'tool:'); the project's own check `checks/drc_window_markers.py` (`make check-drc-windows`) stands in and finds every such marker over an SRAM
-- the hold-buffer ECO round failed in both revisions of release run 5 (locked fillers left no free site); both fixes since (commits 620d8ad, 499b097) have not been run; hold passed at sign-off without it
-- the narrowed revision's placement ran twice beside its back end in release run 5 (the routed database is the first); the Makefile runs them apart since (commit b521360), not yet in a release run
-- flat timing: SS setup -16.4 ps from `m_axis_tready` into the output FIFO, a port budget counted from the flat design's reference register (sign-off, with the top's own reference register, passes)
-- the slice views were kinder than flat timing on the east hops' setup in release run 4 (up to 10.5 ps at SS and 15.6 ps at FF, against slacks over 100 ps); not measured on release run 5
-- `make signoff` took 4 h 56 min in release run 5 (target 6 h), but not as one command: the clone was fast-forwarded and the slice's sign-off run again by hand (see "Targets and results")
-- hand-off views, `make check-correlation` and `signoff run ... --release` were not run on release run 5's databases; doc/integration.rst still gives release run 4's IR and open items and release run 2's clock and power figures; the block views of release run 4 gave `clk` a latest clock-tree path below its earliest, not traced; release 1.0 is not named and not tagged
+Open (each sign-off item in `signoff/pending` with its figure, or in the record "Release run 7"):
+- the tops are not signed off. Both carry the deck's rule M4.W.3 (3,922 markers base, 4,194 narrowed), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars; the SRAMs have no layout, the slice's own sign-off draws them as their pins and passes, the top's draws nothing there. Listed in `signoff/pending` as the tool's (reason 'tool:'), tried again with sign-off 1.6d in release run 7 with the same result; the project's own check `checks/drc_window_markers.py` (`make check-drc-windows`) stands in and finds every such marker over an SRAM. At `--release` no pending row stands, so the base top fails there on this rule alone
+- the narrowed top misses hold by 1.4 ps at FF at one endpoint. Release run 7 left the hold-buffer round out (commit 52ce782), since release run 5 had passed hold without it; run afterwards on the narrowed top by its make target, it placed 25 buffers, but its detailed routing first stopped at a pin without access (DRT-1231, fixed since in commit 3f1d4c6) and then did not converge (308 violations left). Not signed off, not used
+- the base top's hold margin at sign-off is +0.3 ps and its port-register skew 49.2 ps against 53.3
+- the slice views are kinder than flat timing on the east hops' setup at FF by up to 15.8 ps, and on two west hops at SS by 5.1 ps (limit 5.0); the cause is not traced
+- the narrowed top is not timed flat and its scan chains are not shifted by the project's own checks (the base top's are)
+- fixes since release 1.0, not yet in a release run: the narrowed revision's back end no longer synthesizes and places it again (commit 90be388; 6 minutes lost in release run 7, with the same result); `signoff-verdicts` fails unless every report reads PASS (commit 050e936; at 52ce782 it judged by exit status, which is 0 for SIGNOFF OPEN); the hold-buffer round's route retry at a pin without access and its buffers at the slices' pins (commit 3f1d4c6)
 
 ## Using the repository
 
@@ -61,7 +65,7 @@ Tools that the project needs, as installed on the build machine: the `signoff` c
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, four-state simulation, bench, coverage and mutants at both levels, the bench from random initial states, the slice flow through global placement with its early check and floorplan check, and the top's synthesis with its early check |
-| `make signoff` | rebuilds both levels and both revisions from a clean checkout to GDS, with the threshold-voltage ECO round on each routed database, runs `signoff` on each with `--record`, then the project's own checks (scan shift, flat timing, four-state, targets) |
+| `make signoff` | rebuilds both levels and both revisions from a clean checkout to GDS, with the threshold-voltage ECO round on each routed database (the hold-buffer round only with `RELEASE_HOLD_ROUND=1`), runs `signoff` on each with `--record`, then the project's own checks (scan shift, flat timing, four-state, layout comparison, targets, DRC windows); it fails unless every sign-off run says SIGNOFF PASS |
 | `make cases` | writes `tests/cases` again from the reference model |
 | `make -C tb run`, `make -C tb run-random` | the bench's runs under Verilator, from zeros or from random initial states |
 | `make slice-place`, `make slice-final`, `make slice-eco` | the slice through placement, on to GDS, and the ECO round on the routed slice (`flow/flow.mk`, `flow/backend.mk`) |
