@@ -96,6 +96,10 @@ $(TOP_SLICE_GDS): $(TOP_SLICE_GDS_SOURCE) $(TOP_ROOT)/flow/scripts/gds_prefix_vi
 # hold at sign-off -0.8 ps (base) and -4.5 ps (narrowed) in the load bus, where the flow after global
 # routing read +5.2 and +4.0 ps at its worst, and the threshold-voltage round found no cell to slow.
 TOP_HOLD_MARGIN ?= 14
+# Hold margin in ps added, in the repair on global-route parasitics, at the checks captured by the
+# slices (flow/scripts/slice_hold_margin.tcl): release run 7's narrowed top lost up to 53 ps there
+# (27.5 ps on average at u_slice_0/west_tag_in) between those parasitics and sign-off's.
+TOP_SLICE_HOLD_MARGIN ?= 40
 # The last detailed-routing iteration, empty for the flow's own limit. The first routed top stopped
 # after iteration 2 (TOP_ROUTE_ITERATIONS=2), which took about 14 minutes an iteration.
 TOP_ROUTE_ITERATIONS ?=
@@ -104,7 +108,7 @@ top_backend = $(call top_run,$(1)) \
   PRE_CTS_TCL=$(TOP_FLOW)/cts.tcl POST_CTS_TCL=$(TOP_FLOW)/post_cts.tcl SKIP_CTS_REPAIR_TIMING=1 \
   OTORO_TOP_SDC=$(TOP_ROOT)/constraints/otoro_cgra.func.sdc OTORO_FLOW_DIR=$(TOP_FLOW) \
   OTORO_SCAN_ORDER=$(TOP_BUILD)/$(1)/scan_chains.txt HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
-  ADDITIONAL_GDS=$(TOP_SLICE_GDS) GDS_ALLOW_EMPTY='fake.*'
+  OTORO_SLICE_HOLD_MARGIN=$(TOP_SLICE_HOLD_MARGIN) ADDITIONAL_GDS=$(TOP_SLICE_GDS) GDS_ALLOW_EMPTY='fake.*'
 
 # $(1) variant, $(2) target suffix
 define top_backend_stages

@@ -30,7 +30,12 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_US
 set ::env(SLEW_MARGIN) 30
 repair_design_helper
 repair_timing_helper -setup
+# Hold into the slices is repaired with a margin for what these parasitics read kinder than the
+# routed top's extraction (flow/scripts/slice_hold_margin.tcl).
+source $::env(OTORO_SCRIPTS)/slice_hold_margin.tcl
+otoro_slice_hold_margin on
 repair_timing_helper -hold
+otoro_slice_hold_margin off
 # Slew and capacitance once more: on the trial top the timing repair left input-path nets at up to
 # 359 ps of slew (limit 320).
 repair_design_helper
