@@ -217,22 +217,31 @@ check-drc-windows:
 	    --drc $(SIGNOFF_OUT)/$$run/drc --slice-db $(SLICE_FINAL)/final.odb || status=1; \
 	done; exit $$status
 
-# Flat timing across the hierarchy, each corner in a session of its own, in both modes.
+# Flat timing across the hierarchy, each corner in a session of its own, in both modes, for both
+# revisions (the narrowed one into build/flat_timing/narrow/).
 check-flat:
-	status=0; checks/flat_timing.sh || status=1; checks/flat_timing.sh --mode shift || status=1; exit $$status
+	status=0; checks/flat_timing.sh || status=1; checks/flat_timing.sh --mode shift || status=1; \
+	for mode in func shift; do \
+	  OTORO_TOP_ODB=$(abspath build/otoro_cgra/narrow/final.odb) OTORO_FLAT_OUT=$(abspath build/flat_timing/narrow/$$mode) \
+	    checks/flat_timing.sh --mode $$mode || status=1; \
+	done; exit $$status
 
 # The slice views against flat timing, port group by port group, at SS and FF in functional mode
 # (checks/correlation.sh). Not part of make signoff: its rows go into the release record.
 check-correlation:
 	checks/correlation.sh
 
-# Every chain of both levels shifted through the routed netlists, the slice's chains at the top too.
+# Every chain of both levels shifted through the routed netlists, the slice's chains at the top too,
+# in both revisions of the top.
 check-scan:
 	$(PYTHON) checks/scan_shift.py --level otoro_slice --db $(SLICE_FINAL)/final.odb \
 	  --chains $(SLICE_FINAL)/scan_chains.txt
 	$(PYTHON) checks/scan_shift.py --level otoro_cgra --db $(TOP_FINAL)/final.odb \
 	  --slice-db $(SLICE_FINAL)/final.odb \
 	  --chains $(SLICE_FINAL)/scan_chains.txt $(TOP_FINAL)/scan_chains.txt
+	$(PYTHON) checks/scan_shift.py --level otoro_cgra --db build/otoro_cgra/narrow/final.odb \
+	  --slice-db $(SLICE_FINAL)/final.odb --out build/scan_shift/otoro_cgra-narrow \
+	  --chains $(SLICE_FINAL)/scan_chains.txt build/otoro_cgra/narrow/scan_chains.txt
 
 # PICTURES
 # The routed pictures in doc/images are the ones that the flow's final report draws of each level

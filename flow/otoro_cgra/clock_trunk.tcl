@@ -190,3 +190,26 @@ proc otoro_trunk_register_pins {clock_name} {
   }
   return $found
 }
+
+# The trunk's nets take the double spacing that the tree builder gives its own root nets (its
+# non-default rule, CTS_NDR_*, the same width). In release run 7's narrowed top, whose north band
+# is 12.96 um shorter, the root's net read 54.7 fF once extracted against 36.0 fF in the base top
+# (279.8 against 290.1 um of wire), its quads 102.8 and 86.8 ps at SS against 67.3 and 69.1, so that
+# slices 3 and 4 were clocked 16.5 ps apart (limit 15), and the slices' clock came out up to 15 ps
+# later than the global route's parasitics had read (record "Hold at the slices' inputs").
+proc otoro_trunk_ndr {} {
+  set block [ord::get_db_block]
+  set rule ""
+  foreach candidate [$block getNonDefaultRules] {
+    if {[string match CTS_NDR_* [$candidate getName]]} { set rule $candidate; break }
+  }
+  if {$rule eq ""} { error "clock trunk: the tree builder left no non-default rule to copy" }
+  set count 0
+  foreach net [$block getNets] {
+    if {![string match clk_trunk_*_out [$net getName]]} continue
+    $net setNonDefaultRule $rule
+    incr count
+  }
+  if {$count < 15} { error "clock trunk: $count trunk nets found, expected at least 15" }
+  puts "clock trunk: rule [$rule getName] on $count trunk nets"
+}

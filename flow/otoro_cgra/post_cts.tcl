@@ -45,6 +45,11 @@ otoro_regions_balance BUFx12_ASAP7_75t_L $slice_lib
 detailed_placement
 estimate_parasitics -placement
 
+# TRUNK SPACING
+# The trunk's nets, delay buffers ahead of its root included, route with double spacing
+# (flow/otoro_cgra/clock_trunk.tcl).
+otoro_trunk_ndr
+
 # CLOCK ARRIVALS
 otoro_clock_figures
 report_clock_min_period
