@@ -171,4 +171,13 @@ The top's global-route stage with the margin, on release run 7's clock-tree data
 
 Both repairs ended with ``RSZ-0064`` (not every check within margin): the last is ``u_slice_5/scan_in[0]``, at -0.7 ps (narrowed) and -8.3 ps (base) against the margin, which is +39.3 and +31.7 ps without it; the port's setup budget in the flow's SDC keeps it from more delay. The repair went on placing buffers after that pin stopped improving (the narrowed count rose from 113 at iteration 60 to 198 with its slack unchanged).
 
-The release run with this change is release run 8 (record "Release run 8").
+The narrowed top timed flat, and its trunk
+------------------------------------------
+
+Release run 7's narrowed top was not timed flat by ``make signoff``. Run afterwards on its databases (``checks/flat_timing.sh`` with ``OTORO_TOP_ODB`` set to the narrowed ``final.odb``, functional mode): at SS setup +8.3 ps, but slices 3 and 4 clocked **16.5 ps** apart (limit 15; 14.9 ps early), the only miss; at FF hold **-2.6 ps** at ``u_skew/g_row[2].tag_stage[8]`` into ``u_slice_0/pe_row[2].pe/link_tag[8]`` (the path that sign-off failed at -1.4 ps through the view), slices 3 and 4 13.9 ps apart. ``checks/scan_shift.py`` on the same database shifted all 20 chains (PASS).
+
+The trunk's wires are the same in both revisions (139 um for each quad, 280 and 290 um for the root), but in the narrowed top, whose north band is 12.96 um shorter around the trunk, the root's net read 54.7 fF at SS in flat timing against 36.0 fF in the base top (slew 68.3 against 49.2 ps), and the quads 102.8 and 86.8 ps against 67.3 and 69.1 ps: the slices behind quad 0 (0 to 3) came 15 ps after those behind quad 1. In sign-off's extraction (FF) the quads' own nets have 1.9 kOhm and 24 to 26 fF in both revisions. The trunk's nets had no non-default rule, while the tree builder's own root nets route with double spacing (its rules ``CTS_NDR_*``: default widths, twice the spacing on M1 to M9).
+
+Commit 1317579 gives the trunk's nets the tree builder's rule (``otoro_trunk_ndr`` in ``flow/otoro_cgra/clock_trunk.tcl``, called after the trunk is balanced). On release run 7's narrowed clock-tree database with the margin above, the global-route stage put the rule on 15 nets and routed with 0 overflow, and after repair read setup -14.5 ps and hold +10.0 ps (277 hold endpoints, 212 buffers), as without it. The effect on the extracted trunk is only seen once routed.
+
+The release run with both changes is release run 9 (record "Release run 9"). Release run 8, started at commit ad40465 with the margin alone, was stopped in the slice's detailed routing once the trunk's cause was found.
