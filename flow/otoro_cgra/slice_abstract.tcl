@@ -106,6 +106,91 @@ foreach port [all_outputs] {
   }
 }
 
+# OUTPUT ARCS AT THE PORT
+# Once a load is set on an output port, the port's net is timed without its parasitics: on release
+# run 7's slice at FF, east_act_out[9] (a BUFx6f with 25 ps of wire to the east edge) read 503.7 ps
+# and 15.4 ps of slew at the port with 15.5 fF set, and 523.6 ps and 80.3 ps once the SPEF was read
+# again. write_timing_model's output arcs read as the first (507.2 ps and 15.8 ps in the fast view),
+# and the top then read the east hops' setup up to 20 ps kinder than flat timing (record "Slice
+# views at the port"). The latest arcs' delays and slews are therefore timed again here at each
+# port, underated as the model is, at each load of the model's tables with the parasitics read
+# again, and written over the model's values; the earliest arcs follow them.
+proc output_loads {text} {
+  set loads {}
+  foreach {match values} [regexp -all -inline {template_2\)\s*\{\s*index_1\("([^"]*)"\)} $text] {
+    foreach value [split $values ,] { lappend loads [format %.5f [string trim $value]] }
+  }
+  set loads [lsort -unique -real $loads]
+  if {![llength $loads]} { error "slice abstract: no load index in the model's output arcs" }
+  return $loads
+}
+
+proc port_timing {loads} {
+  set timing {}
+  foreach load $loads {
+    # A load set on a port takes the port's net off its parasitics, so they are read again.
+    set_load $load [all_outputs]
+    if {[env_var_exists_and_non_empty SLICE_SPEF]} {
+      read_spef $::env(SLICE_SPEF)
+    } else {
+      estimate_parasitics -placement
+    }
+    sta::worst_slack_cmd max
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach edge {rise fall} {
+        set latest ""
+        set paths [$vertex path_iterator $edge max]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {[string match *unclocked* [$path tag]]} continue
+          set arrival [sta::time_sta_ui [$path arrival]]
+          if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+        }
+        $paths finish
+        if {$latest eq ""} continue
+        set slew [get_property $port slew_max_$edge]
+        if {![string is double -strict $slew]} { error "slice abstract: no $edge slew at $name" }
+        dict set timing [list $name $edge $load] [list $latest $slew]
+      }
+    }
+  }
+  return $timing
+}
+
+# The model's group of an output with each latest delay and slew replaced by the port's.
+proc port_group {pin block} {
+  set lines {}
+  set kind ""
+  set index {}
+  set replaced 0
+  foreach line $block {
+    if {[regexp {^\s*(cell|rise|fall)_?(rise|fall|transition)\(} $line]} {
+      regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind
+    }
+    if {[regexp {index_1\("([^"]*)"\)} $line -> values]} {
+      set index [lmap value [split $values ,] { format %.5f [string trim $value] }]
+    }
+    if {$kind ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+      set edge [expr {$kind in {cell_rise rise_transition} ? "rise" : "fall"}]
+      set column [expr {[string match cell_* $kind] ? 0 : 1}]
+      set numbers {}
+      foreach load $index {
+        set key [list $pin $edge $load]
+        if {![dict exists $::port_timing $key]} { error "slice abstract: $pin has no $edge timing at $load" }
+        lappend numbers [format %.5f [lindex [dict get $::port_timing $key] $column]]
+      }
+      set line $head[join $numbers ,]$tail
+      incr replaced
+      set kind ""
+    }
+    lappend lines $line
+  }
+  if {$replaced != 4} { error "slice abstract: $replaced of 4 tables replaced at $pin" }
+  return $lines
+}
+
 proc check_group {pin type related} {
   set check [dict get {setup_rising setup hold_rising hold} $type]
   set lines [list "      timing() \{" $related "        timing_type : $type;"]
@@ -153,6 +238,7 @@ proc earliest_group {pin block} {
 set stream [open $::env(ABSTRACT_LIB)]
 set text [read $stream]
 close $stream
+set port_timing [port_timing [output_loads $text]]
 set lines {}
 set pin ""
 set block {}
@@ -172,6 +258,7 @@ foreach line [split [string trimright $text \n] \n] {
     } elseif {[regexp {^(setup|hold|recovery|removal)_} $type]} {
       error "slice abstract: the model has a $type arc at $pin, which the check arcs do not time"
     } elseif {$type eq "rising_edge" && [dict exists $earlier [list $pin rise]] && [dict exists $earlier [list $pin fall]]} {
+      set block [port_group $pin $block]
       lappend lines {*}$block {*}[earliest_group $pin $block]
       incr second_arcs
     } else {
@@ -197,7 +284,7 @@ if {$depth || !$template_done} { error "slice abstract: $::env(ABSTRACT_LIB) not
 set stream [open $::env(ABSTRACT_LIB) w]
 puts $stream [join $lines \n]
 close $stream
-puts "slice abstract: $rewritten check arcs derated over [llength $check_slews] slews, $second_arcs outputs with an earliest arc"
+puts "slice abstract: $rewritten check arcs derated over [llength $check_slews] slews, $second_arcs outputs with an earliest arc, timed at the port"
 
 # PHYSICAL VIEW
 if {[env_var_exists_and_non_empty ABSTRACT_LEF]} {
