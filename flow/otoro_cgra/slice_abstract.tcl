@@ -107,7 +107,8 @@ foreach port [all_outputs] {
 }
 
 # OUTPUT ARCS AT THE PORT
-# Once a load is set on an output port, the port's net is timed without its parasitics: on release
+# Once the load of an output port is set again after the design has been timed, the port's net is
+# timed without its parasitics (a load that the SDC sets before any timing keeps them): on release
 # run 7's slice at FF, east_act_out[9] (a BUFx6f with 25 ps of wire to the east edge) read 503.7 ps
 # and 15.4 ps of slew at the port with 15.5 fF set, and 523.6 ps and 80.3 ps once the SPEF was read
 # again. write_timing_model's output arcs read as the first (507.2 ps and 15.8 ps in the fast view),
