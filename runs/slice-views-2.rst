@@ -11,7 +11,7 @@ The path of ``u_slice_0 > u_slice_1`` at FF, flat against the views, split at ea
 - the capture side agrees: ``u_slice_1``'s clock from its pin to ``pe_row[0].pe/operand_b[9]`` took 133.4 ps in a session of the slice alone with the view's constraints, and the flat path reached that register 139.0 ps after the pin, of which about 2 ps come from the pin's real slew (the view's session drives the pin with 0 ps); the data from ``input398/Y`` to the register took 50.4 ps in both;
 - the difference lies on the one net that crosses: ``u_slice_0/place2934`` (a BUFx6f) to ``u_slice_1/input398``. Flat, the net took 31.6 ps and arrived with 95.5 ps of slew. With the views, the arc of ``east_act_out[9]`` read 507.2 ps at 15.5 fF with 15.8 ps of slew at the port, and the slice timed alone, loaded with the same 15.5 fF, read **523.6 ps and 80.3 ps** at the port (underated), 24.9 ps of it on the wire from ``place2934`` to the east edge.
 
-The cause is a behaviour of the timer: once the load of an output port is set again (``set_load``) after the design has been timed, the port's net is timed without its parasitics. In one session of the slice alone at FF, ``east_act_out[9]`` read 51.4 ps of slew at the SDC's 8.5 fF (the SDC read after the SPEF, before any timing), then 15.4 ps at 15.5 fF and 21.2 ps at 23.04 fF set afterwards; with the SPEF read again after ``set_load``, 80.3 ps at 15.5 fF, and 523.6 ps of arrival against 503.7 ps; the cell driving it read 15.5 fF of load without the SPEF read again (the set load alone) and 21.5 fF with it (wire included). ``write_timing_model`` sets each table load on the ports in turn, so its output arcs leave out every wire from the last cell to the slice's edge. Sign-off, flat timing and the correlation check set the SDC's one load before timing and keep the parasitics.
+The cause is a behaviour of the timer: once the load of an output port is set again (``set_load``) after the design has been timed, the port's net is timed without its parasitics. In one session of the slice alone at FF, ``east_act_out[9]`` read 51.4 ps of slew at the SDC's 8.5 fF (the SDC read after the SPEF, before any timing), then 15.4 ps at 15.5 fF and 21.2 ps at 23.04 fF set afterwards; with the SPEF read again after ``set_load``, 80.3 ps at 15.5 fF, and 523.6 ps of arrival against 503.7 ps; the cell driving it read 15.5 fF of load without the SPEF read again (the set load alone) and 21.5 fF with it (wire included). ``write_timing_model`` sets each table load on the ports in turn, so its output arcs leave out every wire from the last cell to the slice's edge. Flat timing and the correlation check read the SPEF and then the SDC, whose one load comes before any timing, as in the first case above; how sign-off orders them was not read.
 
 The top's hand-off Liberty views are written by ``write_timing_model`` too (``flow/handoff/top_views.tcl``), so their output arcs have the same fault; the top's outputs are driven by buffers beside the pins, and the error there was not measured. Listed as open.
 
