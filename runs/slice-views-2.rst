@@ -13,7 +13,7 @@ The path of ``u_slice_0 > u_slice_1`` at FF, flat against the views, split at ea
 
 The cause is a behaviour of the timer: once the load of an output port is set again (``set_load``) after the design has been timed, the port's net is timed without its parasitics. In one session of the slice alone at FF, ``east_act_out[9]`` read 51.4 ps of slew at the SDC's 8.5 fF (the SDC read after the SPEF, before any timing), then 15.4 ps at 15.5 fF and 21.2 ps at 23.04 fF set afterwards; with the SPEF read again after ``set_load``, 80.3 ps at 15.5 fF, and 523.6 ps of arrival against 503.7 ps; the cell driving it read 15.5 fF of load without the SPEF read again (the set load alone) and 21.5 fF with it (wire included). ``write_timing_model`` sets each table load on the ports in turn, so its output arcs leave out every wire from the last cell to the slice's edge. Flat timing and the correlation check read the SPEF and then the SDC, whose one load comes before any timing, as in the first case above; how sign-off orders them was not read.
 
-The top's hand-off Liberty views are written by ``write_timing_model`` too (``flow/handoff/top_views.tcl``), so their output arcs have the same fault; the top's outputs are driven by buffers beside the pins, and the error there was not measured. Listed as open.
+The top's hand-off Liberty views are written by ``write_timing_model`` too (``flow/handoff/top_views.tcl``), so their output arcs have the same fault. Measured on release run 7's base top at FF (its hand-off view against the top timed at its ports with sign-off's SPEF and the view's own constraints, the SDC's 10 fF, underated): over 368 output arcs the view's delay is 0.2 ps earlier than the port's at worst (``scan_out[5]``) and 11.1 ps later on the median, so no delay is kinder; the slews are, at the scan outputs, whose gates sit away from the pins: 55.4 to 73.8 ps at the port against 24.9 to 28.9 ps in the view. Not fixed; listed as open.
 
 Fix
 ---
