@@ -118,7 +118,9 @@ foreach port [all_outputs] {
 # again, and written over the model's values; the earliest arcs follow them.
 proc output_loads {text} {
   set loads {}
-  foreach {match values} [regexp -all -inline {template_2\)\s*\{\s*index_1\("([^"]*)"\)} $text] {
+  # The output arcs' tables are the model's only delay and transition tables with an index; their
+  # template's name depends on the model (template_2 from a routed slice, template_1 from a placed one).
+  foreach {match values} [regexp -all -inline {(?:cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\)\s*\{\s*index_1\("([^"]*)"\)} $text] {
     foreach value [split $values ,] { lappend loads [format %.5f [string trim $value]] }
   }
   set loads [lsort -unique -real $loads]
