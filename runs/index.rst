@@ -416,3 +416,33 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - 308 (router)
      - unchanged
      - "Release run 7"
+   * - slice hold margin, base and narrowed
+     - top
+     - global route with repair on release run 7's clock-tree databases, 40 ps more hold margin into the slices: 410 and 198 hold buffers
+     - -4.0 and -14.6 (GRT parasitics)
+     - not recorded
+     - +11.6 and +10.0 ps (flow, FF)
+     - 0
+     - not run
+     - not recorded
+     - "Hold at the slices' inputs"
+   * - trunk spacing, narrowed
+     - top
+     - the same with the trunk's nets on the tree builder's double-spacing rule: 212 hold buffers
+     - -14.5 (GRT parasitics)
+     - not recorded
+     - +10.0 ps (flow, FF)
+     - 0
+     - not run
+     - not recorded
+     - "Hold at the slices' inputs"
+   * - release 8 and 9
+     - slice
+     - ``make signoff`` at ad40465 and 1317579, each stopped in the slice's flow when the next cause was found (trunk spacing, output arcs of the views)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - "Hold at the slices' inputs", "Slice views at the port"

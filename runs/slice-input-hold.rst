@@ -180,4 +180,4 @@ The trunk's wires are the same in both revisions (139 um for each quad, 280 and 
 
 Commit 1317579 gives the trunk's nets the tree builder's rule (``otoro_trunk_ndr`` in ``flow/otoro_cgra/clock_trunk.tcl``, called after the trunk is balanced). On release run 7's narrowed clock-tree database with the margin above, the global-route stage put the rule on 15 nets and routed with 0 overflow, and after repair read setup -14.5 ps and hold +10.0 ps (277 hold endpoints, 212 buffers), as without it. The effect on the extracted trunk is only seen once routed.
 
-The release run with both changes is release run 9 (record "Release run 9"). Release run 8, started at commit ad40465 with the margin alone, was stopped in the slice's detailed routing once the trunk's cause was found.
+The release run with both changes is release run 10 (record "Release run 10"), which also has the slice views of record "Slice views at the port". Release run 8, started at commit ad40465 with the margin alone, was stopped in the slice's detailed routing once the trunk's cause was found; release run 9, at 1317579, was stopped in the slice's flow once the views' fault was found.
