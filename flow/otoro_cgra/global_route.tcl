@@ -45,6 +45,22 @@ global_route -end_incremental -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 estimate_parasitics -global_routing
+# The repairs read the routes from before them: on release run 10's base top, the nets that the
+# incremental route laid again after 434 hold buffers read up to 569.7 ps of slew (place5597/A, a
+# write-data net of the output FIFO, limit 320) and -93.7 ps of setup behind it, where the repair
+# had left no slew violation and +0.1 ps. Slew and capacitance are therefore repaired again on the
+# new routes, and routed again, until none is left, at most three times.
+for {set round 1} {$round <= 3} {incr round} {
+  set slew_violations [sta::max_slew_violation_count]
+  set cap_violations [sta::max_capacitance_violation_count]
+  utl::info FLW 12 "Slew repair on the new routes, round $round: $slew_violations slew and $cap_violations capacitance violations."
+  if {$slew_violations == 0 && $cap_violations == 0} break
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -verbose
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
