@@ -446,3 +446,33 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - not reached
      - not reached
      - "Hold at the slices' inputs", "Slice views at the port"
+   * - release 10
+     - slice
+     - GDS from a clean clone, ECO round; sign-off PASS, and PASS at ``--release``
+     - +1.6 (sign-off, SS)
+     - 0.0
+     - +8.3 ps
+     - 0
+     - 0 (router); deck passes
+     - 53.09%
+     - "Release run 10"
+   * - release 10, base and narrowed
+     - top
+     - GDS from a clean clone, ECO round; sign-off OPEN in both (the tool's M4.W.3 alone; FAIL at ``--release`` on it alone); flat timing passes in both
+     - +8.5 and +8.7 (sign-off, SS)
+     - 0.0
+     - +8.3 and +3.8 ps at FF
+     - 0, without ``-allow_congestion``
+     - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
+     - 78.1% (top's core with the slice abstracts)
+     - "Release run 10"
+   * - slew after the incremental route, base
+     - top
+     - global route with repair on release run 10's base clock-tree database, slew repaired again on the new routes (commit eba8cd6): 1 violation, one round
+     - -4.0 (GRT parasitics)
+     - -7.9
+     - +5.3 ps (flow, FF)
+     - 0
+     - not run
+     - not recorded
+     - "Release run 10"
