@@ -23,6 +23,12 @@ TOP_SLICE_SDC = $(TOP_ROOT)/build/otoro_slice/base/$(TOP_SLICE_STAGE).sdc
 TOP_SLICE_SPEF = $(wildcard $(TOP_ROOT)/build/otoro_slice/base/$(TOP_SLICE_STAGE).spef)
 TOP_ABSTRACT = $(TOP_BUILD)/abstract/$(TOP_SLICE_STAGE)
 
+# The trunk's slew at the slices' clock pins, ps, by corner (mean of the eight pins on release run
+# 10's base top with sign-off's parasitics). The views time the slice's clock tree from it.
+TOP_SLICE_CLOCK_SLEW_slow ?= 27.7
+TOP_SLICE_CLOCK_SLEW_typical ?= 20.9
+TOP_SLICE_CLOCK_SLEW_fast ?= 17.7
+
 # One thread a corner, so that the three corners can run side by side.
 TOP_ABSTRACT_RUN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_SLICE_CONFIG) \
   WORK_HOME=$(TOP_ABSTRACT)/work NUM_CORES=1 \
@@ -32,7 +38,7 @@ TOP_ABSTRACT_RUN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFI
 $(TOP_ABSTRACT)/otoro_slice.lef $(TOP_ABSTRACT)/otoro_slice_slow.lib &: \
     $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FLOW)/slice_abstract.tcl
 	mkdir -p $(TOP_ABSTRACT)
-	$(TOP_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow \
+	$(TOP_ABSTRACT_RUN) CORNERS=slow SLICE_CLOCK_SLEW=$(TOP_SLICE_CLOCK_SLEW_slow) RUN_LOG_NAME_STEM=abstract_slow \
 	  ABSTRACT_SDC=$(TOP_ABSTRACT)/otoro_slice_slow.sdc \
 	  ABSTRACT_LIB=$(TOP_ABSTRACT)/otoro_slice_slow.lib \
 	  ABSTRACT_LEF=$(TOP_ABSTRACT)/otoro_slice.lef run
@@ -40,7 +46,7 @@ $(TOP_ABSTRACT)/otoro_slice.lef $(TOP_ABSTRACT)/otoro_slice_slow.lib &: \
 
 $(TOP_ABSTRACT)/otoro_slice_fast.lib: $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FLOW)/slice_abstract.tcl
 	mkdir -p $(TOP_ABSTRACT)
-	$(TOP_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast \
+	$(TOP_ABSTRACT_RUN) CORNERS=fast SLICE_CLOCK_SLEW=$(TOP_SLICE_CLOCK_SLEW_fast) RUN_LOG_NAME_STEM=abstract_fast \
 	  ABSTRACT_SDC=$(TOP_ABSTRACT)/otoro_slice_fast.sdc \
 	  ABSTRACT_LIB=$@ ABSTRACT_LEF= run
 	test -s $@
@@ -50,7 +56,7 @@ TOP_TYPICAL_LIBS ?= $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 
 $(TOP_ABSTRACT)/otoro_slice_typical.lib: $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FLOW)/slice_abstract.tcl
 	mkdir -p $(TOP_ABSTRACT)
-	$(TOP_ABSTRACT_RUN) CORNERS=typical TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	$(TOP_ABSTRACT_RUN) CORNERS=typical SLICE_CLOCK_SLEW=$(TOP_SLICE_CLOCK_SLEW_typical) TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
 	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_SDC=$(TOP_ABSTRACT)/otoro_slice_typical.sdc \
 	  ABSTRACT_LIB=$@ ABSTRACT_LEF= run
 	test -s $@

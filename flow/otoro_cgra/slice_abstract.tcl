@@ -44,6 +44,16 @@ if {[env_var_exists_and_non_empty SLICE_SPEF]} {
   estimate_parasitics -placement
 }
 
+# CLOCK SLEW AT THE PORT
+# Without a driving cell the clock port has no slew, and the first clock buffer behind it reads
+# 6 ps faster at SS than with the top's trunk ahead of it (release run 10's slice: 32.9 ps at 0 ps,
+# 39.2 ps at 28.1 ps). Every arc counts that buffer, so the port gets the slew that the top's
+# trunk leaves at the slices' clock pins in this corner.
+if {![env_var_exists_and_non_empty SLICE_CLOCK_SLEW]} {
+  error "slice abstract: SLICE_CLOCK_SLEW (ps, the top's slew at the slices' clock pins) is not set"
+}
+set_input_transition $::env(SLICE_CLOCK_SLEW) [get_ports clk]
+
 # TIMING VIEW
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
@@ -78,33 +88,12 @@ foreach slew $check_slews {
   }
 }
 
-# EARLIEST CLOCK TO OUTPUT
-# The model gives each output its latest clock-to-output delay, which the top reads for hold too.
-# A second arc carries the earliest, underated as the model is. Without input delays the paths
-# from the inputs are unclocked, so only register paths are counted.
+# PORT TIMING WITHOUT DERATES
+# Without input delays the paths from the inputs are unclocked, so only register paths are
+# counted at the outputs below.
 unset_input_delay -clock $clock $data_inputs
 set_input_transition 0 $data_inputs
 unset_timing_derate
-sta::worst_slack_cmd max
-set earlier {}
-foreach port [all_outputs] {
-  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-  foreach edge {rise fall} {
-    set arrivals {}
-    foreach side {min max} {
-      set paths [$vertex path_iterator $edge $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![string match *unclocked* [$path tag]]} { dict lappend arrivals $side [sta::time_sta_ui [$path arrival]] }
-      }
-      $paths finish
-    }
-    if {[dict exists $arrivals min] && [dict exists $arrivals max]} {
-      dict set earlier [list [get_full_name $port] $edge] \
-        [expr {[tcl::mathfunc::min {*}[dict get $arrivals min]] - [tcl::mathfunc::max {*}[dict get $arrivals max]]}]
-    }
-  }
-}
 
 # OUTPUT ARCS AT THE PORT
 # Once the load of an output port is set again after the design has been timed, the port's net is
@@ -115,7 +104,9 @@ foreach port [all_outputs] {
 # and the top then read the east hops' setup up to 20 ps kinder than flat timing (record "Slice
 # views at the port"). The latest arcs' delays and slews are therefore timed again here at each
 # port, underated as the model is, at each load of the model's tables with the parasitics read
-# again, and written over the model's values; the earliest arcs follow them.
+# again, and written over the model's values. The model gives each output its latest delay alone,
+# which the top would read for hold too, so a second arc carries the earliest delay and slew, timed
+# at the port in the same way.
 proc output_loads {text} {
   set loads {}
   # The output arcs' tables are the model's only delay and transition tables with an index; their
@@ -139,31 +130,35 @@ proc port_timing {loads} {
       estimate_parasitics -placement
     }
     sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
     foreach port [all_outputs] {
       set name [get_full_name $port]
       set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
       foreach edge {rise fall} {
-        set latest ""
-        set paths [$vertex path_iterator $edge max]
-        while {[$paths has_next]} {
-          set path [$paths next]
-          if {[string match *unclocked* [$path tag]]} continue
-          set arrival [sta::time_sta_ui [$path arrival]]
-          if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+        foreach side {max min} {
+          set bound ""
+          set paths [$vertex path_iterator $edge $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {[string match *unclocked* [$path tag]]} continue
+            set arrival [sta::time_sta_ui [$path arrival]]
+            if {$bound eq "" || ($side eq "max" ? $arrival > $bound : $arrival < $bound)} { set bound $arrival }
+          }
+          $paths finish
+          if {$bound eq ""} continue
+          set slew [get_property $port slew_${side}_$edge]
+          if {![string is double -strict $slew]} { error "slice abstract: no $side $edge slew at $name" }
+          dict set timing [list $name $edge $load $side] [list $bound $slew]
         }
-        $paths finish
-        if {$latest eq ""} continue
-        set slew [get_property $port slew_max_$edge]
-        if {![string is double -strict $slew]} { error "slice abstract: no $edge slew at $name" }
-        dict set timing [list $name $edge $load] [list $latest $slew]
       }
     }
   }
   return $timing
 }
 
-# The model's group of an output with each latest delay and slew replaced by the port's.
-proc port_group {pin block} {
+# The model's group of an output with each delay and slew replaced by the port's latest (max) or
+# earliest (min).
+proc port_group {pin block side} {
   set lines {}
   set kind ""
   set index {}
@@ -180,8 +175,8 @@ proc port_group {pin block} {
       set column [expr {[string match cell_* $kind] ? 0 : 1}]
       set numbers {}
       foreach load $index {
-        set key [list $pin $edge $load]
-        if {![dict exists $::port_timing $key]} { error "slice abstract: $pin has no $edge timing at $load" }
+        set key [list $pin $edge $load $side]
+        if {![dict exists $::port_timing $key]} { error "slice abstract: $pin has no $side $edge timing at $load" }
         lappend numbers [format %.5f [lindex [dict get $::port_timing $key] $column]]
       }
       set line $head[join $numbers ,]$tail
@@ -215,24 +210,15 @@ proc check_group {pin type related} {
   return [concat $lines [list "      \}"]]
 }
 
-# The same group with each cell_rise and cell_fall value moved earlier. The reader keeps only one
-# of two groups that agree in pins, role and conditions, so this one gets an SDF condition.
+# The earliest group. The reader keeps only one of two groups that agree in pins, role and
+# conditions, so this one gets an SDF condition.
 proc earliest_group {pin block} {
   set lines {}
-  set edge ""
-  foreach line $block {
-    if {[regexp {^(\s*)timing_type : rising_edge;} $line -> indent]} {
-      lappend lines $line "${indent}sdf_cond : \"earliest\";"
-      continue
-    }
-    regexp {^\s*cell_(rise|fall)\(} $line -> edge
-    if {[regexp {^\s*(rise|fall)_transition\(} $line]} { set edge "" }
-    if {$edge ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
-      set shift [dict get $::earlier [list $pin $edge]]
-      set numbers [join [lmap value [split $numbers ,] { format %.5f [expr {[string trim $value] + $shift}] }] ,]
-      set line $head$numbers$tail
-    }
+  foreach line [port_group $pin $block min] {
     lappend lines $line
+    if {[regexp {^(\s*)timing_type : rising_edge;} $line -> indent]} {
+      lappend lines "${indent}sdf_cond : \"earliest\";"
+    }
   }
   return $lines
 }
@@ -249,6 +235,9 @@ set depth 0
 set template_done 0
 set rewritten 0
 set second_arcs 0
+set direction ""
+set output_pins 0
+set outputs_seen 0
 foreach line [split [string trimright $text \n] \n] {
   if {$depth} {
     lappend block $line
@@ -260,9 +249,8 @@ foreach line [split [string trimright $text \n] \n] {
       incr rewritten
     } elseif {[regexp {^(setup|hold|recovery|removal)_} $type]} {
       error "slice abstract: the model has a $type arc at $pin, which the check arcs do not time"
-    } elseif {$type eq "rising_edge" && [dict exists $earlier [list $pin rise]] && [dict exists $earlier [list $pin fall]]} {
-      set block [port_group $pin $block]
-      lappend lines {*}$block {*}[earliest_group $pin $block]
+    } elseif {$type eq "rising_edge"} {
+      lappend lines {*}[port_group $pin $block max] {*}[earliest_group $pin $block]
       incr second_arcs
     } else {
       lappend lines {*}$block
@@ -280,13 +268,23 @@ foreach line [split [string trimright $text \n] \n] {
       "    index_1(\"[join [lmap slew $check_slews { format %.5f $slew }] {, }]\");" "  \}"
     set template_done 1
   }
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set direction "" }
+  if {[regexp {^\s*direction : (\w+);} $line -> direction] && $direction eq "output"} { incr outputs_seen }
+  # The model gives an output the capacitance of its own wire, which its arcs already drive, so
+  # the top would count that wire twice (2.86 fF at west_result_out[44] in release run 10).
+  if {$direction eq "output" && [regexp {^(\s*capacitance : )[-0-9.e]+;} $line -> head]} {
+    set line "${head}0;"
+    incr output_pins
+  }
   lappend lines $line
 }
 if {$depth || !$template_done} { error "slice abstract: $::env(ABSTRACT_LIB) not understood" }
 set stream [open $::env(ABSTRACT_LIB) w]
 puts $stream [join $lines \n]
 close $stream
+if {!$outputs_seen || $output_pins != $outputs_seen} {
+  error "slice abstract: $output_pins of $outputs_seen outputs had their capacitance set to 0"
+}
 puts "slice abstract: $rewritten check arcs derated over [llength $check_slews] slews, $second_arcs outputs with an earliest arc, timed at the port"
 
 # PHYSICAL VIEW
