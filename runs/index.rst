@@ -476,3 +476,13 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - not run
      - not recorded
      - "Release run 10"
+   * - views four ways
+     - slice views on the base top
+     - views written from release run 10's slice with and without the clock slew and the output fixes, timed on release run 10's base top against its flat rows: MISS, MISS, PASS, PASS (committed: at most 4.5 ps kinder at SS, 2.1 ps at FF)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - "Slice views: clock slew and output load"
