@@ -68,7 +68,7 @@ $$(HANDOFF_OUT)/$(1)/otoro_cgra.gds: $(2)/final.gds
 	cp $$< $$@
 
 $$(HANDOFF_OUT)/$(1)/otoro_cgra.lef $$(HANDOFF_OUT)/$(1)/otoro_cgra_slow.lib &: $(2)/final.odb \
-    $(3)/parasitics/SS.spef $$(HANDOFF_VIEWS)/otoro_slice_slow.lib $$(HANDOFF_FUNC_SDC) flow/handoff/top_views.tcl
+    $(3)/parasitics/SS.spef $$(HANDOFF_VIEWS)/otoro_slice_slow.lib $$(HANDOFF_FUNC_SDC) flow/handoff/top_views.tcl flow/scripts/port_arcs.tcl
 	mkdir -p $$(@D) $$(HANDOFF_WORK)
 	rm -f $$(HANDOFF_OUT)/$(1)/otoro_cgra_slow.lib $$(HANDOFF_OUT)/$(1)/otoro_cgra.lef
 	$$(call handoff_view,$(1),$(2),$(3),slow) HANDOFF_LIB=$$(abspath $$(HANDOFF_OUT)/$(1)/otoro_cgra_slow.lib) \
@@ -76,14 +76,14 @@ $$(HANDOFF_OUT)/$(1)/otoro_cgra.lef $$(HANDOFF_OUT)/$(1)/otoro_cgra_slow.lib &: 
 	test -s $$(HANDOFF_OUT)/$(1)/otoro_cgra_slow.lib && test -s $$(HANDOFF_OUT)/$(1)/otoro_cgra.lef
 
 $$(HANDOFF_OUT)/$(1)/otoro_cgra_typical.lib: $(2)/final.odb $(3)/parasitics/TT.spef \
-    $$(HANDOFF_VIEWS)/otoro_slice_typical.lib $$(HANDOFF_FUNC_SDC) flow/handoff/top_views.tcl
+    $$(HANDOFF_VIEWS)/otoro_slice_typical.lib $$(HANDOFF_FUNC_SDC) flow/handoff/top_views.tcl flow/scripts/port_arcs.tcl
 	mkdir -p $$(@D) $$(HANDOFF_WORK)
 	rm -f $$@
 	$$(call handoff_view,$(1),$(2),$(3),typical) HANDOFF_LIB=$$(abspath $$@) HANDOFF_LEF= run
 	test -s $$@
 
 $$(HANDOFF_OUT)/$(1)/otoro_cgra_fast.lib: $(2)/final.odb $(3)/parasitics/FF.spef \
-    $$(HANDOFF_VIEWS)/otoro_slice_fast.lib $$(HANDOFF_FUNC_SDC) flow/handoff/top_views.tcl
+    $$(HANDOFF_VIEWS)/otoro_slice_fast.lib $$(HANDOFF_FUNC_SDC) flow/handoff/top_views.tcl flow/scripts/port_arcs.tcl
 	mkdir -p $$(@D) $$(HANDOFF_WORK)
 	rm -f $$@
 	$$(call handoff_view,$(1),$(2),$(3),fast) HANDOFF_LIB=$$(abspath $$@) HANDOFF_LEF= run

@@ -36,7 +36,7 @@ TOP_ABSTRACT_RUN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFI
   SLICE_SPEF=$(TOP_SLICE_SPEF)
 
 $(TOP_ABSTRACT)/otoro_slice.lef $(TOP_ABSTRACT)/otoro_slice_slow.lib &: \
-    $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FLOW)/slice_abstract.tcl
+    $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FLOW)/slice_abstract.tcl $(TOP_ROOT)/flow/scripts/port_arcs.tcl
 	mkdir -p $(TOP_ABSTRACT)
 	$(TOP_ABSTRACT_RUN) CORNERS=slow SLICE_CLOCK_SLEW=$(TOP_SLICE_CLOCK_SLEW_slow) RUN_LOG_NAME_STEM=abstract_slow \
 	  ABSTRACT_SDC=$(TOP_ABSTRACT)/otoro_slice_slow.sdc \
@@ -44,7 +44,7 @@ $(TOP_ABSTRACT)/otoro_slice.lef $(TOP_ABSTRACT)/otoro_slice_slow.lib &: \
 	  ABSTRACT_LEF=$(TOP_ABSTRACT)/otoro_slice.lef run
 	test -s $(TOP_ABSTRACT)/otoro_slice_slow.lib && test -s $(TOP_ABSTRACT)/otoro_slice.lef
 
-$(TOP_ABSTRACT)/otoro_slice_fast.lib: $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FLOW)/slice_abstract.tcl
+$(TOP_ABSTRACT)/otoro_slice_fast.lib: $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FLOW)/slice_abstract.tcl $(TOP_ROOT)/flow/scripts/port_arcs.tcl
 	mkdir -p $(TOP_ABSTRACT)
 	$(TOP_ABSTRACT_RUN) CORNERS=fast SLICE_CLOCK_SLEW=$(TOP_SLICE_CLOCK_SLEW_fast) RUN_LOG_NAME_STEM=abstract_fast \
 	  ABSTRACT_SDC=$(TOP_ABSTRACT)/otoro_slice_fast.sdc \
@@ -54,7 +54,7 @@ $(TOP_ABSTRACT)/otoro_slice_fast.lib: $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FL
 # Sign-off also times the typical corner, for which the slice's flow names no libraries.
 TOP_TYPICAL_LIBS ?= $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 
-$(TOP_ABSTRACT)/otoro_slice_typical.lib: $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FLOW)/slice_abstract.tcl
+$(TOP_ABSTRACT)/otoro_slice_typical.lib: $(TOP_SLICE_ODB) $(TOP_SLICE_SDC) $(TOP_FLOW)/slice_abstract.tcl $(TOP_ROOT)/flow/scripts/port_arcs.tcl
 	mkdir -p $(TOP_ABSTRACT)
 	$(TOP_ABSTRACT_RUN) CORNERS=typical SLICE_CLOCK_SLEW=$(TOP_SLICE_CLOCK_SLEW_typical) TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
 	  RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_SDC=$(TOP_ABSTRACT)/otoro_slice_typical.sdc \

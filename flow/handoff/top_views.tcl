@@ -33,15 +33,18 @@ puts "top views: $renamed names with escaped slashes made plain"
 # Sign-off writes its SPEF with '|' as the divider. Unless the session's divider is set to it, the
 # names with a plain slash are taken as hierarchy and more drivers go unannotated (475 more on
 # release run 2's top).
-set spef_file [open $::env(HANDOFF_SPEF)]
-set divider /
-while {[gets $spef_file line] >= 0} {
-  if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+proc read_parasitics {} {
+  set spef_file [open $::env(HANDOFF_SPEF)]
+  set divider /
+  while {[gets $spef_file line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+  }
+  close $spef_file
+  sta::set_path_divider $divider
+  read_spef $::env(HANDOFF_SPEF)
+  sta::set_path_divider /
 }
-close $spef_file
-sta::set_path_divider $divider
-read_spef $::env(HANDOFF_SPEF)
-sta::set_path_divider /
+read_parasitics
 report_parasitic_annotation
 
 # CONSTRAINTS WITHOUT DRIVERS
@@ -63,6 +66,9 @@ while {[gets $sdc_in line] >= 0} {
 close $sdc_in
 close $sdc_out
 puts "top views: dropped $dropped set_driving_cell lines from $::env(HANDOFF_SDC)"
+# The SDC sets the output loads before its at_mean_arrival first times the design, so the port
+# nets keep their parasitics here (both of release run 10's tops read the same arrivals and slews
+# at every output, in every corner, with the SPEF read again).
 read_sdc $::env(HANDOFF_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
@@ -78,9 +84,11 @@ foreach clock [all_clocks] {
 }
 
 # TIMING VIEW
+# The model is written into the work folder and the view only once every arc is rewritten, so
+# that a session that fails leaves no view for make to take as built.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
-  $::env(HANDOFF_LIB)
+set model_lib [file rootname $::env(HANDOFF_VIEW_SDC)].model.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $model_lib
 
 # CLOCK TREE PATHS
 # write_timing_model picks each clock's earliest and latest sink by its latency, which at a slice's
@@ -112,7 +120,7 @@ if {[dict size $slice_trees] != 2} {
   error "top views: no clock tree paths on pin clk in $slice_lib"
 }
 
-set file [open $::env(HANDOFF_LIB)]
+set file [open $model_lib]
 set view [read $file]
 close $file
 # write_timing_model times the clock tree paths without the SDC's derates (cell and net delays),
@@ -176,6 +184,72 @@ foreach clock [all_clocks] {
   }
 }
 close $clocks_file
+
+# OUTPUT ARCS AT THE PORT
+# write_timing_model leaves the wire to the pin out of its output arcs (flow/scripts/port_arcs.tcl).
+# On release run 10's base top at FF the scan outputs read up to 47 ps less slew in the view than at
+# the pin (scan_out[4], 28.9 against 76.2 ps). Every clock-to-output arc is therefore timed again at the port, with the
+# SPEF read again at each load, and followed by an earliest arc for hold. An output arc that cannot
+# be rewritten stops the session.
+source $::env(OTORO_SCRIPTS)/port_arcs.tcl
+set port_arcs_label "top views"
+unset_timing_derate
+set loads [output_loads $view]
+set port_timing [port_timing $loads read_parasitics]
+
+set outputs [lmap port [all_outputs] { get_full_name $port }]
+set timed [lsort -unique [lmap key [dict keys $port_timing] { lindex $key 0 }]]
+set lines {}
+set pin ""
+set direction ""
+set depth 0
+set rewritten {}
+set output_pins 0
+set outputs_seen 0
+foreach line [split [string trimright $view \n] \n] {
+  if {$depth} {
+    lappend block $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth} continue
+    regexp {timing_type : (\w+);} [join $block \n] -> type
+    if {$direction ne "output"} {
+      lappend lines {*}$block
+    } elseif {$type eq "rising_edge"} {
+      lappend lines {*}[port_group $pin $block max] {*}[earliest_group $pin $block]
+      lappend rewritten $pin
+    } else {
+      error "top views: $pin has a $type arc, which is not timed at the port"
+    }
+    continue
+  }
+  if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+    set block [list $line]
+    set type ""
+    set depth 1
+    continue
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set direction "" }
+  if {[regexp {^\s*direction : (\w+);} $line -> direction] && $direction eq "output"} { incr outputs_seen }
+  # The model gives an output the capacitance of its own net, which the arcs now drive, and a
+  # reader adds it to the load that it looks the arcs up at (OpenSTA read scan_out[5] at 17.6 fF
+  # for the SDC's 10 fF).
+  if {$direction eq "output" && [regexp {^(\s*capacitance : )[-0-9.e]+;} $line -> head]} {
+    set line "${head}0;"
+    incr output_pins
+  }
+  lappend lines $line
+}
+if {$depth} { error "top views: $model_lib not understood" }
+if {!$outputs_seen || $output_pins != $outputs_seen} {
+  error "top views: $output_pins of $outputs_seen outputs had their capacitance set to 0"
+}
+if {[lsort $rewritten] ne $timed} {
+  error "top views: [llength $timed] outputs are timed at the port and [llength $rewritten] arcs rewritten"
+}
+set view [join $lines \n]\n
+puts "top views: [llength $rewritten] output arcs timed at the port over [llength $loads] loads, each with an earliest arc"
+puts "top views: [expr {[llength $outputs] - [llength $timed]}] outputs with no clocked path keep no arc"
+
 if {$view eq ""} { error "top views: the view came out empty" }
 set file [open $::env(HANDOFF_LIB) w]
 puts -nonewline $file $view

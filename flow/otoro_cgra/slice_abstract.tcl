@@ -96,97 +96,17 @@ set_input_transition 0 $data_inputs
 unset_timing_derate
 
 # OUTPUT ARCS AT THE PORT
-# Once the load of an output port is set again after the design has been timed, the port's net is
-# timed without its parasitics (a load that the SDC sets before any timing keeps them): on release
-# run 7's slice at FF, east_act_out[9] (a BUFx6f with 25 ps of wire to the east edge) read 503.7 ps
-# and 15.4 ps of slew at the port with 15.5 fF set, and 523.6 ps and 80.3 ps once the SPEF was read
-# again. write_timing_model's output arcs read as the first (507.2 ps and 15.8 ps in the fast view),
-# and the top then read the east hops' setup up to 20 ps kinder than flat timing (record "Slice
-# views at the port"). The latest arcs' delays and slews are therefore timed again here at each
-# port, underated as the model is, at each load of the model's tables with the parasitics read
-# again, and written over the model's values. The model gives each output its latest delay alone,
-# which the top would read for hold too, so a second arc carries the earliest delay and slew, timed
-# at the port in the same way.
-proc output_loads {text} {
-  set loads {}
-  # The output arcs' tables are the model's only delay and transition tables with an index; their
-  # template's name depends on the model (template_2 from a routed slice, template_1 from a placed one).
-  foreach {match values} [regexp -all -inline {(?:cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\)\s*\{\s*index_1\("([^"]*)"\)} $text] {
-    foreach value [split $values ,] { lappend loads [format %.5f [string trim $value]] }
+# The model leaves the wire to the edge out of its output arcs and gives each output its latest
+# delay alone (records "Slice views at the port" and "Slice views: clock slew and output load"),
+# so every output is timed again at the port (flow/scripts/port_arcs.tcl).
+source $::env(OTORO_SCRIPTS)/port_arcs.tcl
+set port_arcs_label "slice abstract"
+proc read_parasitics {} {
+  if {[env_var_exists_and_non_empty SLICE_SPEF]} {
+    read_spef $::env(SLICE_SPEF)
+  } else {
+    estimate_parasitics -placement
   }
-  set loads [lsort -unique -real $loads]
-  if {![llength $loads]} { error "slice abstract: no load index in the model's output arcs" }
-  return $loads
-}
-
-proc port_timing {loads} {
-  set timing {}
-  foreach load $loads {
-    # A load set on a port takes the port's net off its parasitics, so they are read again.
-    set_load $load [all_outputs]
-    if {[env_var_exists_and_non_empty SLICE_SPEF]} {
-      read_spef $::env(SLICE_SPEF)
-    } else {
-      estimate_parasitics -placement
-    }
-    sta::worst_slack_cmd max
-    sta::worst_slack_cmd min
-    foreach port [all_outputs] {
-      set name [get_full_name $port]
-      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-      foreach edge {rise fall} {
-        foreach side {max min} {
-          set bound ""
-          set paths [$vertex path_iterator $edge $side]
-          while {[$paths has_next]} {
-            set path [$paths next]
-            if {[string match *unclocked* [$path tag]]} continue
-            set arrival [sta::time_sta_ui [$path arrival]]
-            if {$bound eq "" || ($side eq "max" ? $arrival > $bound : $arrival < $bound)} { set bound $arrival }
-          }
-          $paths finish
-          if {$bound eq ""} continue
-          set slew [get_property $port slew_${side}_$edge]
-          if {![string is double -strict $slew]} { error "slice abstract: no $side $edge slew at $name" }
-          dict set timing [list $name $edge $load $side] [list $bound $slew]
-        }
-      }
-    }
-  }
-  return $timing
-}
-
-# The model's group of an output with each delay and slew replaced by the port's latest (max) or
-# earliest (min).
-proc port_group {pin block side} {
-  set lines {}
-  set kind ""
-  set index {}
-  set replaced 0
-  foreach line $block {
-    if {[regexp {^\s*(cell|rise|fall)_?(rise|fall|transition)\(} $line]} {
-      regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind
-    }
-    if {[regexp {index_1\("([^"]*)"\)} $line -> values]} {
-      set index [lmap value [split $values ,] { format %.5f [string trim $value] }]
-    }
-    if {$kind ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
-      set edge [expr {$kind in {cell_rise rise_transition} ? "rise" : "fall"}]
-      set column [expr {[string match cell_* $kind] ? 0 : 1}]
-      set numbers {}
-      foreach load $index {
-        set key [list $pin $edge $load $side]
-        if {![dict exists $::port_timing $key]} { error "slice abstract: $pin has no $side $edge timing at $load" }
-        lappend numbers [format %.5f [lindex [dict get $::port_timing $key] $column]]
-      }
-      set line $head[join $numbers ,]$tail
-      incr replaced
-      set kind ""
-    }
-    lappend lines $line
-  }
-  if {$replaced != 4} { error "slice abstract: $replaced of 4 tables replaced at $pin" }
-  return $lines
 }
 
 proc check_group {pin type related} {
@@ -210,24 +130,11 @@ proc check_group {pin type related} {
   return [concat $lines [list "      \}"]]
 }
 
-# The earliest group. The reader keeps only one of two groups that agree in pins, role and
-# conditions, so this one gets an SDF condition.
-proc earliest_group {pin block} {
-  set lines {}
-  foreach line [port_group $pin $block min] {
-    lappend lines $line
-    if {[regexp {^(\s*)timing_type : rising_edge;} $line -> indent]} {
-      lappend lines "${indent}sdf_cond : \"earliest\";"
-    }
-  }
-  return $lines
-}
-
 # REWRITTEN LIBERTY
 set stream [open $::env(ABSTRACT_LIB)]
 set text [read $stream]
 close $stream
-set port_timing [port_timing [output_loads $text]]
+set port_timing [port_timing [output_loads $text] read_parasitics]
 set lines {}
 set pin ""
 set block {}
