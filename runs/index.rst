@@ -486,3 +486,13 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - not run
      - not run
      - "Slice views: clock slew and output load"
+   * - top views at the port
+     - hand-off views, both tops
+     - views of release run 10's tops with every output arc timed at the port (commit 792fdc5): within 0.65 ps of the port timing at every output edge, where slew read up to 78 ps and hold up to 53 ps kinder
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - "Top views at the port"
