@@ -3,7 +3,7 @@ Otoro-CGRA integration notes
 
 Otoro-CGRA is delivered as one hard block, ``otoro_cgra``, with the eight ``otoro_slice`` column slices merged into its GDS. We deliver two revisions of the layout on the same netlist. The base revision is 580.32 x 257.31 um. The narrowed revision gives a strip along the north edge to the vision DSP next to us and is 580.32 x 244.35 um. Both revisions have the same ports, the same slice placements and the same pins on the west, east and south edges. This note gives what the SoC team needs to place, power, clock and time the block. The port behaviour is in "Otoro-CGRA interface" and is not repeated here.
 
-The IR drop, the clock arrivals, the power estimate, the scan chains and the hand-off's own figures below come from release run 10 (record "Release run 10", release 1.1) and the views that ``make handoff`` wrote from its databases; the outline and pins from release run 2 (record "Release run 2"), which release run 10's pin lists repeat (its ``otoro_cgra_pins.csv`` of each revision is byte for byte release run 7's, whose counts on every edge and layer were compared with release run 2's) and its layout comparison found equal between the revisions. Figures that rest on the SRAM macros' typical-only Liberty are marked as estimates.
+The IR drop, the clock arrivals, the power estimate, the scan chains and the hand-off's own figures below come from release run 11 (record "Release run 11", release 1.2) and the views that ``make handoff`` wrote from its databases; the outline and pins from release run 2 (record "Release run 2"), which release run 11's pin lists repeat (its ``otoro_cgra_pins.csv`` of each revision is byte for byte release run 10's and release run 7's, whose counts on every edge and layer were compared with release run 2's) and its layout comparison found equal between the revisions. Figures that rest on the SRAM macros' typical-only Liberty are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -73,9 +73,9 @@ Power
 
 The top layer of the block's grid is M7. ``VDD`` and ``VSS`` are pins on it, as vertical straps 0.544 um wide, alternating, one pair every 10.8 um across the die, in segments along its full height. The LEF of release run 2 gives 166 ``VDD`` and 164 ``VSS`` shapes in both revisions. The SoC connects to them from M8.
 
-The specification allows 3% of the supply as static IR drop per rail for the whole block, measured from these pins. We split it into 2% for the slice and 1% for the top's grid. The SoC's own drop to the pins comes on top of this and must be budgeted by the SoC. Sign-off feeds each rail at the M7 pins and draws the power at TT on the workload (358.5 mW base, 359.2 mW narrowed, at 0.7 V in release run 10).
+The specification allows 3% of the supply as static IR drop per rail for the whole block, measured from these pins. We split it into 2% for the slice and 1% for the top's grid. The SoC's own drop to the pins comes on top of this and must be budgeted by the SoC. Sign-off feeds each rail at the M7 pins and draws the power at TT on the workload (358.6 mW base, 359.2 mW narrowed, at 0.7 V in release run 11).
 
-.. list-table:: Static IR drop, release run 10
+.. list-table:: Static IR drop, release run 11
    :header-rows: 1
 
    * - rail
@@ -86,18 +86,18 @@ The specification allows 3% of the supply as static IR drop per rail for the who
      - block, narrowed
    * - ``VDD``
      - 1.195%
-     - 0.556%
-     - 0.698%
-     - 1.751%
-     - 1.893%
+     - 0.539%
+     - 0.576%
+     - 1.733%
+     - 1.771%
    * - ``VSS``
      - 0.742%
-     - 0.466%
-     - 0.509%
-     - 1.208%
-     - 1.251%
+     - 0.495%
+     - 0.499%
+     - 1.237%
+     - 1.241%
 
-All columns are sign-off's ``ir`` figures of release run 10 (worst node against 0.7 V); the check passed on both rails at every level. The block columns add the two. The drop rests on the power estimate below and is an estimate too.
+All columns are sign-off's ``ir`` figures of release run 11 (worst node against 0.7 V); the check passed on both rails at every level. The block columns add the two. The drop rests on the power estimate below and is an estimate too.
 
 Clocks
 ------
@@ -128,7 +128,7 @@ Each clock enters at its pin on the north edge. The earliest and latest arrivals
 
 ``write_timing_model`` picks each clock's latest sink by its latency, which at a slice's clock pin counts the slice view's own tree, but writes the arrival at that pin alone: release run 5's views as written gave ``clk`` a latest path below its earliest at FF in the base revision and at every corner in the narrowed one (205.8 against 298.3 ps, base, FF). The hand-off's top-view script computes both bounds again, over the top's registers and the slices' clock pins plus the slice view's tree, and writes them into the view; where the tool's sink was a top register, its figure and the script's are equal to 0.01 ps. ``otoro_cgra_clocks.csv`` in the hand-off holds the table below.
 
-.. list-table:: Clock arrivals, Release run 10
+.. list-table:: Clock arrivals, Release run 11
    :header-rows: 1
 
    * - revision
@@ -140,48 +140,48 @@ Each clock enters at its pin on the north edge. The earliest and latest arrivals
      - ``axil_clk`` mean (ps)
    * - base
      - SS
-     - 475.8
-     - 595.0
-     - 517.1
-     - 546.2 to 558.9
-     - 552.7
+     - 480.9
+     - 599.8
+     - 524.4
+     - 543.5 to 555.8
+     - 549.8
    * - base
      - TT
-     - 361.8
-     - 448.0
-     - 392.8
-     - 409.6 to 419.3
-     - 414.6
+     - 365.5
+     - 452.8
+     - 398.1
+     - 407.7 to 417.0
+     - 412.4
    * - base
      - FF
-     - 295.7
-     - 366.7
-     - 322.3
-     - 332.8 to 340.8
-     - 336.9
+     - 297.4
+     - 369.9
+     - 326.3
+     - 331.2 to 338.8
+     - 335.0
    * - narrowed
      - SS
-     - 451.4
-     - 533.4
-     - 493.4
-     - 565.9 to 578.9
-     - 572.5
+     - 439.2
+     - 544.1
+     - 485.4
+     - 566.1 to 580.3
+     - 573.4
    * - narrowed
      - TT
-     - 340.1
-     - 418.4
-     - 374.5
-     - 424.1 to 434.1
-     - 429.2
+     - 333.1
+     - 423.1
+     - 369.1
+     - 424.3 to 435.3
+     - 430.0
    * - narrowed
      - FF
-     - 277.3
-     - 354.6
-     - 306.9
-     - 344.3 to 352.6
-     - 348.5
+     - 272.0
+     - 358.0
+     - 302.9
+     - 344.4 to 353.7
+     - 349.2
 
-The spread of ``clk`` in release run 10 is 119.2 ps (base) and 82.0 ps (narrowed) at SS, and 71.0 and 77.3 ps at FF. An SoC analysis with the timing views needs no more than the arrivals above, because every arc of the views was computed with the block's propagated clocks. The spread matters only to an analysis that times the block flat.
+The spread of ``clk`` in release run 11 is 118.9 ps (base) and 104.9 ps (narrowed) at SS, and 72.4 and 86.0 ps at FF. An SoC analysis with the timing views needs no more than the arrivals above, because every arc of the views was computed with the block's propagated clocks. The spread matters only to an analysis that times the block flat.
 
 Port budgets
 ------------
@@ -228,7 +228,7 @@ Scan
 
 The block has 20 scan chains between ``scan_in[19:0]`` and ``scan_out[19:0]``. ``scan_en`` high shifts every chain, and ``test_mode`` high enables the clock gates for test. Both must be 0 in functional mode, where ``scan_out`` reads 0. In the ``shift`` mode both clocks run at 100 MHz with aligned edges.
 
-.. list-table:: Scan chains, release run 10
+.. list-table:: Scan chains, release run 11
    :header-rows: 1
 
    * - chains
@@ -248,21 +248,21 @@ The block has 20 scan chains between ``scan_in[19:0]`` and ``scan_out[19:0]``. `
      - ``clk``
      - 1,954 each
 
-The chain lengths are those of release run 10 (``scan_chains.txt`` of both levels, shifted through every chain of both revisions by ``make signoff``), the same as release run 2's, and are the same in both revisions. Every scan flop inverts (SI to QN), so a chain of odd length (the slices' chain 0, 1,427 flops) delivers its input inverted at ``scan_out``. ``scan_out`` is the last flop's output gated by ``scan_en``. A full load takes 1,954 shift cycles, 19.5 us at 100 MHz.
+The chain lengths are those of release run 11 (``scan_chains.txt`` of both levels, shifted through every chain of both revisions by ``make signoff``), the same as release run 2's, and are the same in both revisions. Every scan flop inverts (SI to QN), so a chain of odd length (the slices' chain 0, 1,427 flops) delivers its input inverted at ``scan_out``. ``scan_out`` is the last flop's output gated by ``scan_en``. A full load takes 1,954 shift cycles, 19.5 us at 100 MHz.
 
 Power estimate
 --------------
 
-Sign-off's power at TT on the testbench's workload run (3,497 ns) gives the following (the ``power`` figures of release run 10's three sign-off runs). The slice figures come from the slice's own run and enter the top as its eight slices.
+Sign-off's power at TT on the testbench's workload run (3,497 ns) gives the following (the ``power`` figures of release run 11's three sign-off runs). The slice figures come from the slice's own run and enter the top as its eight slices.
 
-.. list-table:: Power at TT on the workload, release run 10
+.. list-table:: Power at TT on the workload, release run 11
    :header-rows: 1
 
    * - figure
      - base
      - narrowed
    * - whole block (mW)
-     - 358.5 (estimate)
+     - 358.6 (estimate)
      - 359.2 (estimate)
    * - eight slices (mW)
      - 8 x 42.95 = 343.6 (estimate)
@@ -271,11 +271,11 @@ Sign-off's power at TT on the testbench's workload run (3,497 ns) gives the foll
      - 8 x 34.16 = 273.3 (estimate)
      - the same
    * - top's own cells (mW)
-     - 14.9
-     - 15.5
+     - 15.0
+     - 15.6
    * - energy over the workload (nJ)
-     - 1,253.8 (estimate)
-     - 1,256.0 (estimate)
+     - 1,254.2 (estimate)
+     - 1,256.2 (estimate)
 
 What rests on typical-only views
 --------------------------------
@@ -291,7 +291,7 @@ The top's own logic and the slices' logic away from the SRAMs are timed with the
 Using the views
 ---------------
 
-``make handoff`` writes every view of both revisions into ``build/handoff/`` from the final databases of ``make signoff``. ``HANDOFF_FROM`` points it at another clone's build folder, and each input folder has a variable of its own in ``flow/handoff.mk``. On release run 10's databases it took about a minute on three threads (37 files, 707.1 MB).
+``make handoff`` writes every view of both revisions into ``build/handoff/`` from the final databases of ``make signoff``. ``HANDOFF_FROM`` points it at another clone's build folder, and each input folder has a variable of its own in ``flow/handoff.mk``. On release run 11's databases it took about 4 minutes on three threads (37 files, 708.8 MB), most of it in the top's views, which time every output at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,7 @@ Using the views
    * - ``MANIFEST.csv``
      - size and SHA-256 of every file, the commit, the run, and which files sign-off read as they are
 
-Each timing view is written in an OpenROAD session of its own with only its corner loaded, from the ``func`` constraints without ``set_driving_cell``, with the slices bound to their view of the same corner and with sign-off's parasitics. With ``scan_en`` and ``test_mode`` held at 0, the scan ports have no timing arcs in these views, and the shift mode must be timed from the netlist and the ``shift`` constraints. The views include no on-chip variation, and the SoC applies its own derates.
+Each timing view is written in an OpenROAD session of its own with only its corner loaded, from the ``func`` constraints without ``set_driving_cell``, with the slices bound to their view of the same corner and with sign-off's parasitics. With ``scan_en`` and ``test_mode`` held at 0, the scan ports have no timing arcs in these views, and the shift mode must be timed from the netlist and the ``shift`` constraints. The views include no on-chip variation, and the SoC applies its own derates. Every clock-to-output arc is timed again at its pin with the SPEF at each load of its table, and carries a second, earliest arc for hold (``sdf_cond "earliest"``). Outputs have no capacitance of their own in the views, because the arcs already drive the block's wire to the pin. On release run 10's tops each output edge of the views came within 0.65 ps of the routed top timed at its pin (record "Top views at the port").
 
 The constraints source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which finds the register nearest the mean arrival once the clock tree is propagated. A reader without that helper can take the budgets from the table above against the mean of the clock table.
 
@@ -339,17 +339,17 @@ Checks
 - the west, east and south pins are identical, and the north pins keep their layer, x and order
 - the narrowed die is shorter by at least 5% of the base height rounded up to whole rows, and nothing of the narrowed revision lies above its north edge
 
-It passed all 16 items on release run 2 in 136 s on three threads (record "Layout comparison on bad inputs"), and again on release runs 5, 7 and 10.
+It passed all 16 items on release run 2 in 136 s on three threads (record "Layout comparison on bad inputs"), and again on release runs 5, 7, 10 and 11.
 
 Open items
 ----------
 
-In release run 10 (release 1.1) the slice is signed off (SIGNOFF PASS, also at ``--release``); the tops are not. The views above were written from its databases by ``make handoff``. The open items, each with its figure in ``signoff/pending`` or the record "Release run 10", are:
+In release run 11 (release 1.2) the slice is signed off (SIGNOFF PASS, also at ``--release``); the tops are not. The views above were written from its databases by ``make handoff``. The open items, each with its figure in ``signoff/pending`` or the record "Release run 11", are:
 
-- the deck's rule M4.W.3 at the tops' sign-off (3,922 markers base, 4,208 narrowed), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars, which the top's sign-off does not draw; listed as the tool's, with the project's own check standing in. The SoC's own DRC, with the SRAMs' layout in place, sees these pads on the bars. Both tops fail sign-off's ``--release`` on this rule alone; every other sign-off check passes in both revisions
-- the slice views read hold kinder than flat timing on 7 west hops at SS by 4.9 to 5.9 ps (over 250 ps of slack) and on the south result bus at ``u_slice_0/result_data[31]`` by 7.0 ps at FF and 8.5 ps at SS (26.9 and 41.5 ps of slack); not traced. Setup through the views is within 5 ps of flat timing or harder (record "Slice views at the port")
-- the top's own views come from ``write_timing_model``, whose output arcs leave out the wire to the pin: on release run 7's base top no delay read kinder than at the pin, but the scan outputs' slew read 25 to 29 ps in the view against 55 to 74 ps at the pin
-- the narrowed revision's hold margin at sign-off is +3.8 ps (a scan path inside the top's load bus)
+- the deck's rule M4.W.3 at the tops' sign-off (3,828 markers base, 4,246 narrowed), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars, which the top's sign-off does not draw. It is listed as the tool's, with the project's own check standing in. The SoC's own DRC, with the SRAMs' layout in place, sees these pads on the bars. Both tops fail sign-off's ``--release`` on this rule alone, and every other sign-off check passes in both revisions
+- the slice views see the slice's clock pin as one lumped capacitance, so the block's timing through them reads the paths between the top and a slice 3 to 4.5 ps kinder at SS than flat timing (setup into the slices, hold out of them), and at most 2.1 ps at FF (record "Slice views: clock slew and output load")
+- the block's own views time ``clk`` and ``axil_clk`` from an ideal edge with no slew at the pins (record "Top views at the port")
+- the narrowed revision's hold margin at sign-off is +2.5 ps (a scan path inside the top's load bus)
 - the per-revision percentages of the power and the IR drop rest on the SRAMs' typical-only view (above)
 
 A change to close any of these items can move the clock insertion, the port timing and the power given here, and the views must then be written again.

@@ -496,3 +496,23 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - not run
      - not run
      - "Top views at the port"
+   * - release 11
+     - slice
+     - GDS from a clean clone, ECO round; sign-off PASS, and PASS at ``--release``; the same slice as release run 10
+     - +1.6 (sign-off, SS)
+     - 0.0
+     - +8.3 ps
+     - 0
+     - 0 (router); deck passes
+     - 53.09%
+     - "Release run 11"
+   * - release 11, base and narrowed
+     - top
+     - GDS from a clean clone, ECO round; sign-off OPEN in both (the tool's M4.W.3 alone); flat timing passes in both; the slice views' correlation passes at SS and FF
+     - +13.5 and +9.3 (sign-off, SS)
+     - 0.0
+     - +8.1 and +2.5 ps at FF
+     - 0, without ``-allow_congestion``
+     - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
+     - 78.1% (top's core with the slice abstracts)
+     - "Release run 11"
