@@ -3,7 +3,7 @@ Otoro-CGRA integration notes
 
 Otoro-CGRA is delivered as one hard block, ``otoro_cgra``, with the eight ``otoro_slice`` column slices merged into its GDS. We deliver two revisions of the layout on the same netlist. The base revision is 580.32 x 257.31 um. The narrowed revision gives a strip along the north edge to the vision DSP next to us and is 580.32 x 244.35 um. Both revisions have the same ports, the same slice placements and the same pins on the west, east and south edges. This note gives what the SoC team needs to place, power, clock and time the block. The port behaviour is in "Otoro-CGRA interface" and is not repeated here.
 
-The IR drop, the clock arrivals, the power estimate, the scan chains and the hand-off's own figures below come from release run 11 (record "Release run 11", release 1.2) and the views that ``make handoff`` wrote from its databases; the outline and pins from release run 2 (record "Release run 2"), which release run 11's pin lists repeat (its ``otoro_cgra_pins.csv`` of each revision is byte for byte release run 10's and release run 7's, whose counts on every edge and layer were compared with release run 2's) and its layout comparison found equal between the revisions. Figures that rest on the SRAM macros' typical-only Liberty are marked as estimates.
+The IR drop, the clock arrivals, the power estimate, the scan chains and the hand-off's own figures below come from release run 12 (record "Release run 12", release 1.3) and the views that ``make handoff`` wrote from its databases in the same clone; the outline and pins from release run 2 (record "Release run 2"), which later runs repeat (release run 11's ``otoro_cgra_pins.csv`` of each revision was byte for byte release run 10's and release run 7's, whose counts on every edge and layer were compared with release run 2's), and which release run 12's layout comparison found equal between the revisions. Figures that rest on the SRAM macros' typical-only Liberty are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -73,9 +73,9 @@ Power
 
 The top layer of the block's grid is M7. ``VDD`` and ``VSS`` are pins on it, as vertical straps 0.544 um wide, alternating, one pair every 10.8 um across the die, in segments along its full height. The LEF of release run 2 gives 166 ``VDD`` and 164 ``VSS`` shapes in both revisions. The SoC connects to them from M8.
 
-The specification allows 3% of the supply as static IR drop per rail for the whole block, measured from these pins. We split it into 2% for the slice and 1% for the top's grid. The SoC's own drop to the pins comes on top of this and must be budgeted by the SoC. Sign-off feeds each rail at the M7 pins and draws the power at TT on the workload (358.6 mW base, 359.2 mW narrowed, at 0.7 V in release run 11).
+The specification allows 3% of the supply as static IR drop per rail for the whole block, measured from these pins. We split it into 2% for the slice and 1% for the top's grid. The SoC's own drop to the pins comes on top of this and must be budgeted by the SoC. Sign-off feeds each rail at the M7 pins and draws the power at TT on the workload (358.6 mW base, 359.2 mW narrowed, at 0.7 V in release run 12).
 
-.. list-table:: Static IR drop, release run 11
+.. list-table:: Static IR drop, release run 12
    :header-rows: 1
 
    * - rail
@@ -86,18 +86,18 @@ The specification allows 3% of the supply as static IR drop per rail for the who
      - block, narrowed
    * - ``VDD``
      - 1.195%
-     - 0.539%
-     - 0.576%
-     - 1.733%
-     - 1.771%
+     - 0.540%
+     - 0.575%
+     - 1.734%
+     - 1.770%
    * - ``VSS``
      - 0.742%
-     - 0.495%
-     - 0.499%
-     - 1.237%
+     - 0.489%
+     - 0.500%
+     - 1.231%
      - 1.241%
 
-All columns are sign-off's ``ir`` figures of release run 11 (worst node against 0.7 V); the check passed on both rails at every level. The block columns add the two. The drop rests on the power estimate below and is an estimate too.
+All columns are sign-off's ``ir`` figures of release run 12 (worst node against 0.7 V); the check passed on both rails at every level. The block columns add the two. The drop rests on the power estimate below and is an estimate too.
 
 Clocks
 ------
@@ -128,7 +128,7 @@ Each clock enters at its pin on the north edge. The earliest and latest arrivals
 
 ``write_timing_model`` picks each clock's latest sink by its latency, which at a slice's clock pin counts the slice view's own tree, but writes the arrival at that pin alone: release run 5's views as written gave ``clk`` a latest path below its earliest at FF in the base revision and at every corner in the narrowed one (205.8 against 298.3 ps, base, FF). The hand-off's top-view script computes both bounds again, over the top's registers and the slices' clock pins plus the slice view's tree, and writes them into the view; where the tool's sink was a top register, its figure and the script's are equal to 0.01 ps. ``otoro_cgra_clocks.csv`` in the hand-off holds the table below.
 
-.. list-table:: Clock arrivals, Release run 11
+.. list-table:: Clock arrivals, Release run 12
    :header-rows: 1
 
    * - revision
@@ -140,48 +140,48 @@ Each clock enters at its pin on the north edge. The earliest and latest arrivals
      - ``axil_clk`` mean (ps)
    * - base
      - SS
-     - 480.9
-     - 599.8
-     - 524.4
-     - 543.5 to 555.8
-     - 549.8
+     - 481.0
+     - 599.7
+     - 524.5
+     - 543.8 to 556.3
+     - 549.9
    * - base
      - TT
-     - 365.5
-     - 452.8
-     - 398.1
-     - 407.7 to 417.0
-     - 412.4
+     - 365.6
+     - 453.1
+     - 398.2
+     - 407.9 to 417.4
+     - 412.5
    * - base
      - FF
      - 297.4
-     - 369.9
+     - 370.5
      - 326.3
-     - 331.2 to 338.8
-     - 335.0
+     - 331.3 to 339.2
+     - 335.1
    * - narrowed
      - SS
-     - 439.2
-     - 544.1
-     - 485.4
-     - 566.1 to 580.3
-     - 573.4
+     - 438.6
+     - 544.4
+     - 485.2
+     - 566.6 to 579.7
+     - 573.3
    * - narrowed
      - TT
-     - 333.1
-     - 423.1
+     - 332.8
+     - 419.8
      - 369.1
-     - 424.3 to 435.3
-     - 430.0
+     - 424.8 to 434.7
+     - 429.9
    * - narrowed
      - FF
      - 272.0
-     - 358.0
+     - 355.1
      - 302.9
-     - 344.4 to 353.7
-     - 349.2
+     - 345.0 to 353.1
+     - 349.1
 
-The spread of ``clk`` in release run 11 is 118.9 ps (base) and 104.9 ps (narrowed) at SS, and 72.4 and 86.0 ps at FF. An SoC analysis with the timing views needs no more than the arrivals above, because every arc of the views was computed with the block's propagated clocks. The spread matters only to an analysis that times the block flat.
+The spread of ``clk`` in release run 12 is 118.7 ps (base) and 105.8 ps (narrowed) at SS, and 73.1 and 83.1 ps at FF. An SoC analysis with the timing views needs no more than the arrivals above, because every arc of the views was computed with the block's propagated clocks. The spread matters only to an analysis that times the block flat.
 
 Port budgets
 ------------
@@ -228,7 +228,7 @@ Scan
 
 The block has 20 scan chains between ``scan_in[19:0]`` and ``scan_out[19:0]``. ``scan_en`` high shifts every chain, and ``test_mode`` high enables the clock gates for test. Both must be 0 in functional mode, where ``scan_out`` reads 0. In the ``shift`` mode both clocks run at 100 MHz with aligned edges.
 
-.. list-table:: Scan chains, release run 11
+.. list-table:: Scan chains, release run 12
    :header-rows: 1
 
    * - chains
@@ -248,14 +248,14 @@ The block has 20 scan chains between ``scan_in[19:0]`` and ``scan_out[19:0]``. `
      - ``clk``
      - 1,954 each
 
-The chain lengths are those of release run 11 (``scan_chains.txt`` of both levels, shifted through every chain of both revisions by ``make signoff``), the same as release run 2's, and are the same in both revisions. Every scan flop inverts (SI to QN), so a chain of odd length (the slices' chain 0, 1,427 flops) delivers its input inverted at ``scan_out``. ``scan_out`` is the last flop's output gated by ``scan_en``. A full load takes 1,954 shift cycles, 19.5 us at 100 MHz.
+The chain lengths are those of release run 12 (``scan_chains.txt`` of both levels, shifted through every chain of both revisions by ``make signoff``), the same as release run 2's, and are the same in both revisions. Every scan flop inverts (SI to QN), so a chain of odd length (the slices' chain 0, 1,427 flops) delivers its input inverted at ``scan_out``. ``scan_out`` is the last flop's output gated by ``scan_en``. A full load takes 1,954 shift cycles, 19.5 us at 100 MHz.
 
 Power estimate
 --------------
 
-Sign-off's power at TT on the testbench's workload run (3,497 ns) gives the following (the ``power`` figures of release run 11's three sign-off runs). The slice figures come from the slice's own run and enter the top as its eight slices.
+Sign-off's power at TT on the testbench's workload run (3,497 ns) gives the following (the ``power`` figures of release run 12's three sign-off runs). The slice figures come from the slice's own run and enter the top as its eight slices.
 
-.. list-table:: Power at TT on the workload, release run 11
+.. list-table:: Power at TT on the workload, release run 12
    :header-rows: 1
 
    * - figure
@@ -274,7 +274,7 @@ Sign-off's power at TT on the testbench's workload run (3,497 ns) gives the foll
      - 15.0
      - 15.6
    * - energy over the workload (nJ)
-     - 1,254.2 (estimate)
+     - 1,254.1 (estimate)
      - 1,256.2 (estimate)
 
 What rests on typical-only views
@@ -291,7 +291,7 @@ The top's own logic and the slices' logic away from the SRAMs are timed with the
 Using the views
 ---------------
 
-``make handoff`` writes every view of both revisions into ``build/handoff/`` from the final databases of ``make signoff``. ``HANDOFF_FROM`` points it at another clone's build folder, and each input folder has a variable of its own in ``flow/handoff.mk``. On release run 11's databases it took about 4 minutes on three threads (37 files, 708.8 MB), most of it in the top's views, which time every output at its pin.
+``make handoff`` writes every view of both revisions into ``build/handoff/`` from the final databases of ``make signoff``. ``HANDOFF_FROM`` points it at another clone's build folder, and each input folder has a variable of its own in ``flow/handoff.mk``. On release run 12's databases it took 3.5 minutes on three threads (37 files, 708.6 MB), most of it in the top's views, which time every output at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +323,8 @@ Using the views
 
 Each timing view is written in an OpenROAD session of its own with only its corner loaded, from the ``func`` constraints without ``set_driving_cell``, with the slices bound to their view of the same corner and with sign-off's parasitics. With ``scan_en`` and ``test_mode`` held at 0, the scan ports have no timing arcs in these views, and the shift mode must be timed from the netlist and the ``shift`` constraints. The views include no on-chip variation, and the SoC applies its own derates. Every clock-to-output arc is timed again at its pin with the SPEF at each load of its table, and carries a second, earliest arc for hold (``sdf_cond "earliest"``). Outputs have no capacitance of their own in the views, because the arcs already drive the block's wire to the pin. On release run 10's tops each output edge of the views came within 0.65 ps of the routed top timed at its pin (record "Top views at the port").
 
+OpenSTA's ``report_lib_cell`` (``sta`` 3.1.0 and ``openroad`` 26Q2) stops with a segmentation fault on every view of the hand-off, the slice's included. It fails on the ``min_clock_tree_path`` and ``max_clock_tree_path`` groups, which have no related pin (record "Release run 12"). Reading the views and timing with them is not affected.
+
 The constraints source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which finds the register nearest the mean arrival once the clock tree is propagated. A reader without that helper can take the budgets from the table above against the mean of the clock table.
 
 The SPEF files come from sign-off's extraction, which uses the kit's single RC model, and the three corners' files are the same. They use ``|`` as the hierarchy divider, because some clock-net names contain a literal slash (``clknet_4_7_0_u_output_fifo/g_entry[7].entry_clock``). OpenSTA reads ``otoro_cgra.v`` with the typical SPEF as they are. With the slashes made plain and ``|`` as the divider, the view sessions on release run 5's base top leave 572 drivers unannotated, all of them without loads (13 unread inputs, 365 dummy loads of the clock tree, and the slices' unused outputs).
@@ -339,17 +341,17 @@ Checks
 - the west, east and south pins are identical, and the north pins keep their layer, x and order
 - the narrowed die is shorter by at least 5% of the base height rounded up to whole rows, and nothing of the narrowed revision lies above its north edge
 
-It passed all 16 items on release run 2 in 136 s on three threads (record "Layout comparison on bad inputs"), and again on release runs 5, 7, 10 and 11.
+It passed all 16 items on release run 2 in 136 s on three threads (record "Layout comparison on bad inputs"), and again on release runs 5, 7, 10, 11 and 12.
 
 Open items
 ----------
 
-In release run 11 (release 1.2) the slice is signed off (SIGNOFF PASS, also at ``--release``); the tops are not. The views above were written from its databases by ``make handoff``. The open items, each with its figure in ``signoff/pending`` or the record "Release run 11", are:
+In release run 12 (release 1.3) the slice is signed off (SIGNOFF PASS, also at ``--release``); the tops are not. The views above were written from its databases by ``make handoff``. The open items, each with its figure in ``signoff/pending`` or the record "Release run 12", are:
 
-- the deck's rule M4.W.3 at the tops' sign-off (3,828 markers base, 4,246 narrowed), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars, which the top's sign-off does not draw. It is listed as the tool's, with the project's own check standing in. The SoC's own DRC, with the SRAMs' layout in place, sees these pads on the bars. Both tops fail sign-off's ``--release`` on this rule alone, and every other sign-off check passes in both revisions
+- the deck's rule M4.W.3 at the tops' sign-off (3,860 markers base, 4,199 narrowed in release run 12), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars, which the top's sign-off does not draw. It is listed as the tool's, with the project's own check standing in. The SoC's own DRC, with the SRAMs' layout in place, sees these pads on the bars. Both tops fail sign-off's ``--release`` on this rule alone, and every other sign-off check passes in both revisions
 - the slice views see the slice's clock pin as one lumped capacitance, so the block's timing through them reads the paths between the top and a slice 3 to 4.5 ps kinder at SS than flat timing (setup into the slices, hold out of them), and at most 2.1 ps at FF (record "Slice views: clock slew and output load")
 - the block's own views time ``clk`` and ``axil_clk`` from an ideal edge with no slew at the pins (record "Top views at the port")
-- the narrowed revision's hold margin at sign-off is +2.5 ps (a scan path inside the top's load bus)
+- the narrowed revision's hold margin at sign-off is +3.1 ps (a path inside the top's load bus), and its setup margin +8.2 ps at sign-off and +4.4 ps in flat timing
 - the per-revision percentages of the power and the IR drop rest on the SRAMs' typical-only view (above)
 
 A change to close any of these items can move the clock insertion, the port timing and the power given here, and the views must then be written again.

@@ -516,3 +516,23 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
      - 78.1% (top's core with the slice abstracts)
      - "Release run 11"
+   * - release 12
+     - slice
+     - GDS from a clean clone, ECO round; sign-off PASS, and PASS at ``--release``; the same slice as release runs 10 and 11
+     - +1.6 (sign-off, SS)
+     - 0.0
+     - +8.3 ps
+     - 0
+     - 0 (router); deck passes
+     - 53.09%
+     - "Release run 12"
+   * - release 12, base and narrowed
+     - top
+     - GDS from a clean clone, ECO round; sign-off OPEN in both (the tool's M4.W.3 alone); flat timing passes in both; the slice views' correlation passes at SS and FF; hand-off and comparison in the same clone
+     - +12.6 and +8.2 (sign-off, SS)
+     - 0.0
+     - +8.7 and +3.1 ps at FF
+     - 0, without ``-allow_congestion``
+     - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
+     - 78.1% (top's core with the slice abstracts)
+     - "Release run 12"

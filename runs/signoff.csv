@@ -4,37 +4,37 @@ otoro_cgra-base,bench_latency_spread_cycles,0
 otoro_cgra-base,bench_macs_per_cycle,32
 otoro_cgra-base,bench_workload_end_ns,3317.34
 otoro_cgra-base,bench_workload_start_ns,1113.6
-otoro_cgra-base,cell_area_um2,4394.91
+otoro_cgra-base,cell_area_um2,4395.35
 otoro_cgra-base,core_area_um2,140016
 otoro_cgra-base,die_area_um2,149322
 otoro_cgra-base,excepted_endpoints,16
 otoro_cgra-base,exceptions,8
-otoro_cgra-base,hold_slack_ns,0.008089
+otoro_cgra-base,hold_slack_ns,0.008722
 otoro_cgra-base,max_delays_ns,1
 otoro_cgra-base,period_ns,1.06666
-otoro_cgra-base,power_mw,358.638
-otoro_cgra-base,setup_slack_ns,0.01345
+otoro_cgra-base,power_mw,358.628
+otoro_cgra-base,setup_slack_ns,0.01256
 otoro_cgra-base,synth_cells,19624
 otoro_cgra-base,timed_endpoints,28594
-otoro_cgra-base,wire_length_um,324999
+otoro_cgra-base,wire_length_um,324977
 otoro_cgra-narrow,bench_latency_cycles,19
 otoro_cgra-narrow,bench_latency_spread_cycles,0
 otoro_cgra-narrow,bench_macs_per_cycle,32
 otoro_cgra-narrow,bench_workload_end_ns,3317.34
 otoro_cgra-narrow,bench_workload_start_ns,1113.6
-otoro_cgra-narrow,cell_area_um2,4420.51
+otoro_cgra-narrow,cell_area_um2,4421.46
 otoro_cgra-narrow,core_area_um2,140016
 otoro_cgra-narrow,die_area_um2,141801
 otoro_cgra-narrow,excepted_endpoints,16
 otoro_cgra-narrow,exceptions,8
-otoro_cgra-narrow,hold_slack_ns,0.002464
+otoro_cgra-narrow,hold_slack_ns,0.003053
 otoro_cgra-narrow,max_delays_ns,1
 otoro_cgra-narrow,period_ns,1.06666
-otoro_cgra-narrow,power_mw,359.232
-otoro_cgra-narrow,setup_slack_ns,0.00933
+otoro_cgra-narrow,power_mw,359.22
+otoro_cgra-narrow,setup_slack_ns,0.008248
 otoro_cgra-narrow,synth_cells,19624
 otoro_cgra-narrow,timed_endpoints,28594
-otoro_cgra-narrow,wire_length_um,320388
+otoro_cgra-narrow,wire_length_um,320259
 otoro_slice,bench_latency_cycles,19
 otoro_slice,bench_latency_spread_cycles,0
 otoro_slice,bench_macs_per_cycle,32

@@ -61,4 +61,5 @@ Not done
 
 - The top's views time ``clk`` and ``axil_clk`` from an ideal edge with 0 ps of slew at the ports, as the driving cells are dropped. The slew of the chip's clock at our pins is integration's, and the views do not model it.
 - ``report_lib_cell`` crashes openroad (signal 11) on the top's views, before and after this change alike, and works on the slice's. We did not trace it. The views read and time in openroad and OpenSTA as shown above.
+- Traced later (record "Release run 12"): the command crashes on the slice's views too, on the ``min_clock_tree_path`` and ``max_clock_tree_path`` groups that ``write_timing_model`` writes without a related pin.
 - These figures come from views written on release run 10's databases. Release run 11's hand-off is the first built with this change.

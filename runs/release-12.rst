@@ -1,0 +1,215 @@
+Release run 12
+==============
+
+We ran ``make signoff`` as one command from a clean clone at commit ef6721c, beside the working checkout (so that sign-off's ``lock`` check compared the locked limits), and then, in the same clone and on its databases, the ``--release`` runs, ``make check-correlation``, ``make handoff`` and ``make compare``. ``make signoff`` ran from 23:58:48 to 02:49:58 on this machine's 15 cores with the Makefile's thread counts (slice 8 threads, each top revision 7, the slice's sign-off 4) and took **2 h 51 min**. The exit status was 2, from ``signoff-verdicts`` alone, which requires the verdict PASS while both tops read SIGNOFF OPEN on the tool's pending row (M4.W.3). Every project check passed.
+
+Commit ef6721c builds what release run 11 built (commit 10dab03) and adds the top's hand-off views timed at the port (commit 792fdc5, record "Top views at the port"), so the sign-off databases and the hand-off now come from one commit and one clone. The RTL is the frozen one (b9ad013). The slice came out as in release runs 10 and 11: the same sign-off figures and the same GDS hash of the slice cell (``9ec545d9805393aa``). The tops did not come out bit-identical to release run 11's, although the build differs between the two commits only in the hand-off scripts and in a refactor of the slice views' script, which wrote byte-identical views on release run 10's databases. Global route inserted 468 hold buffers in the base top where release run 11 inserted 462, and every later figure of the tops moved by a few ps. Release run 11's build folder was not kept, so we could not compare the slice views or find the first step that differs.
+
+This run also tried the ``tool:`` row again, with sign-off 1.6d as installed on this machine, and got the same result as in release runs 7, 10 and 11.
+
+Commands, as run
+----------------
+
+::
+
+    make signoff                      # in the clone at ef6721c, build/ a link to a folder of its own
+    signoff run signoff/otoro_slice.toml --release -j 2 --out build/signoff-release/otoro_slice
+    signoff run signoff/otoro_cgra.toml --release -j 5 --out build/signoff-release/otoro_cgra
+    signoff run signoff/otoro_cgra.toml --release -j 5 -D variant=narrow --out build/signoff-release/otoro_cgra-narrow
+    OTORO_THREADS=2 make check-correlation
+    make handoff HANDOFF_RUN="Release run 12" -j3
+    make compare
+
+The four checks after ``make signoff`` ran side by side from 02:50, and the hand-off and the comparison ran after them.
+
+Stage times
+-----------
+
+From the dates of each stage's database in the clone's build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice
+     - base top
+     - narrowed top
+   * - synthesis
+     - to 00:00:05
+     - to 00:39:04
+     - to 00:47:53
+   * - floorplan and placement
+     - to 00:05:24
+     - to 00:45:06
+     - to 00:53:17
+   * - clock tree and post-tree repair
+     - to 00:07:27
+     - to 00:52:21
+     - to 01:01:47
+   * - global route with repair
+     - to 00:11:19
+     - to 01:00:46
+     - to 01:11:00
+   * - detailed routing
+     - to 00:31:21 (20 min)
+     - to 01:55:38 (55 min)
+     - to 02:00:42 (50 min)
+   * - final report, GDS, threshold-voltage ECO round
+     - to 00:36:12
+     - to 02:02:44
+     - to 02:08:02
+   * - sign-off
+     - to 00:49:59 (4 threads)
+     - to 02:42:36 (7 threads, drc 2,073 s)
+     - to 02:42:33 (7 threads, drc 2,070 s)
+
+Flow figures of the tops
+------------------------
+
+From the flow's logs, at SS for setup and FF for hold, with the flow's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - base
+     - narrowed
+   * - global route, with the slices' hold margin
+     - 468 hold buffers; before repair -85.2 / +1.5 ps, after -10.7 / +4.6 ps
+     - 466 hold buffers; before repair -57.3 / +7.1 ps, after -12.1 / +9.5 ps
+   * - detailed routing
+     - 10,701 violations after the first pass, 0 after the seventh
+     - 10,011, 0 after the seventh
+   * - ECO round on the routed top (flow's extraction)
+     - before +4.3 / +4.3 ps; after +8.9 / +8.7 ps (6 cells swapped)
+     - before -15.8 / -5.9 ps; after +8.2 / +2.4 ps (45 cells swapped)
+   * - global-route overflow
+     - 0, without ``-allow_congestion``
+     - 0
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slice
+     - base top
+     - narrowed top
+   * - verdict (``make signoff``, ``--record``)
+     - **SIGNOFF PASS**, 28 checks passed
+     - **SIGNOFF OPEN**, 28 checks passed; open: ``drc`` (M4.W.3, the tool's pending row); not signed off
+     - **SIGNOFF OPEN**, 28 checks passed; open: ``drc`` (M4.W.3); not signed off
+   * - ``--release``
+     - **SIGNOFF PASS**, 29 checks passed
+     - **SIGNOFF FAIL**, 29 checks passed; failed: ``drc`` (M4.W.3 alone)
+     - **SIGNOFF FAIL**, 29 checks passed; failed: ``drc`` (M4.W.3 alone)
+   * - setup at SS, hold at FF
+     - +1.6 ps, +8.3 ps
+     - +12.6 ps, +8.7 ps (``u_output_fifo/g_entry[7].stored[56]`` to ``stored[71]``, a scan path)
+     - +8.2 ps, +3.1 ps (``u_load_bus/data_stage[0][15]`` to ``[0][79]``)
+   * - clocks
+     - clock-pin slew 48.0 ps at TT; port-register skew 29.3 ps
+     - slew 48.0 ps; port-register skew 44.9 ps (limit 53.3)
+     - slew 48.9 ps; port-register skew 42.3 ps
+   * - worst slew at SS (limit 320 ps)
+     - 245.5 ps
+     - 266.0 ps (``u_round_saturate/_4300_/A``)
+     - 251.2 ps (``wire7582/A``)
+   * - IR drop
+     - VDD 1.195%, VSS 0.742% (limit 2%)
+     - VDD 0.540%, VSS 0.489% (limit 1%)
+     - VDD 0.575%, VSS 0.500%
+   * - DRC
+     - passes
+     - M4.W.3: 3,860 markers, all over the slices' SRAMs
+     - M4.W.3: 4,199 markers, the same
+   * - power at TT on the workload
+     - 42.95 mW (macros 34.16 mW)
+     - 358.6 mW, 1,254.1 nJ
+     - 359.2 mW, 1,256.2 nJ
+   * - bench
+     - 32 MACs per cycle, latency 19 cycles, spread 0
+     - the same
+     - the same
+
+The deck names M4.W.3 "M4 vertical width may not be an even integer multiple of its minimum width". ``checks/drc_window_markers.py`` read 4,770 (base) and 5,022 (narrowed) marker edges of M4.W.3 and M4.W.5 and failed none, so every marker lies over an SRAM of a slice.
+
+The narrowed top's hold margin is +3.1 ps (+2.5 in release run 11), on the same path in the load bus's first stage. Its slices' clock pins are now within 3.6 ps of their neighbours at SS in flat timing (7.0 ps between slices 3 and 4 in release run 11).
+
+Project's checks (in ``make signoff``)
+--------------------------------------
+
+- targets: 6 of 6 pass (slice utilization 53.087%, IR per rail VDD 1.195% + 0.540% = 1.734% and VSS 0.742% + 0.489% = 1.231%, SLVT 0.58% in the slice and 1.99% in the top, die areas at the locked goals, 8 x 23,501 + 20,629 = 208,637 placed cells);
+- flat timing, both revisions, both modes, SS and FF: **PASS** in all eight. Base: setup +12.6 ps at SS, hold +8.6 ps at FF, neighbouring slice clock pins within 1.4 ps at SS. Narrowed: setup +4.4 ps (``u_control/run_mode[1]`` into ``u_slice_0``), hold +3.1 ps, neighbours within 3.6 ps. All registers' late arrivals spread over 109.6 ps (base) and 100.2 ps (narrowed) at SS;
+- scan shift: all 20 chains pass on the slice, the base top and the narrowed top;
+- four-state simulation: passes;
+- layout comparison: COMPARE PASS, 16 items, none failed (slice cell hash ``9ec545d9805393aa`` in both merged GDS files and the slice's own, XOR 0 differences on 39 layers, the 12.96 um strip empty).
+
+The narrowed top's setup reads +8.2 ps at sign-off, which times the slices by their views, and +4.4 ps in flat timing, on a path into slice 0. This is the lumped clock pin of the views, which reads setup into a slice 3 to 4.5 ps kinder at SS (below, and record "Slice views: clock slew and output load").
+
+Run after it, on its databases
+------------------------------
+
+``make check-correlation`` (2 threads, 02:50 to 03:09) passed at both corners on the base top. Each figure is how much kinder the views read than flat timing, in ps, at flat timing's worst pin of the group (a negative figure means harder; limit 5.0 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - east hops
+     - 0.6 to 1.2
+     - 0.0 to 0.6
+     - 0.9 to 1.6
+     - -0.1 to 0.5
+   * - west hops
+     - 0.1 to 0.7
+     - 0.7 to 1.4
+     - -2.0 to -1.3
+     - 1.0 to 1.8
+   * - activation link
+     - 3.9
+     - -3.7
+     - 1.4
+     - -0.8
+   * - north load bus
+     - 4.0
+     - -3.4
+     - 1.8
+     - -1.2
+   * - north control
+     - 4.4
+     - -4.0
+     - 2.0
+     - -1.6
+   * - south result bus
+     - -3.9
+     - 4.5 at 55.4 ps of slack
+     - -1.6
+     - 2.0 at 28.3 ps of slack
+   * - scan in
+     - 4.3
+     - -3.4
+     - 2.0
+     - -1.7
+
+The correlation check times the base revision only. The narrowed top's 3.8 ps between sign-off and flat timing (above) is of the same kind.
+
+Hand-off and comparison
+-----------------------
+
+``make handoff`` ran from 03:34:48 to 03:38:15 on three threads, in the same clone on the same databases. It wrote 37 files of 708.6 MB with their SHA-256 in the manifest, which names release run 12 and commit ef6721c. The manifest marks the clone dirty with one tracked file changed, which is ``runs/signoff.csv``, written by sign-off's ``--record``. Each of the six top views (two revisions, three corners), written in a session of its own, has its 184 clocked output arcs timed at the port over 7 loads, each with an earliest arc; 9 outputs have no clocked path and get no arc. The clock arrivals of the views (``otoro_cgra_clocks.rst``) spread over 118.7 ps (base) and 105.8 ps (narrowed) at SS. Release run 11's pin lists were not kept, so this run's were not compared with them byte for byte; the layout comparison below checks the pins between the revisions.
+
+``make compare`` then passed all 16 items (COMPARE PASS), as inside ``make signoff``.
+
+The GDS, netlists, SPEF, views and logs stay in the build folder and are not committed; ``make handoff`` after ``make signoff`` builds them again from the committed files.
+
+``report_lib_cell`` on the views
+--------------------------------
+
+The record "Top views at the port" left a crash of ``report_lib_cell`` on the top's views untraced. On this run's views it stops with a segmentation fault in both ``sta`` (3.1.0) and ``openroad`` (26Q2), on the slice's views as well as the top's, just after it prints "Timing arcs". We cut the base top's fast view down by halves: a copy that keeps only the ``min_clock_tree_path`` group of ``axil_clk`` crashes, and copies of the top's and the slice's fast views without their ``min_clock_tree_path`` and ``max_clock_tree_path`` groups (4 and 2 groups) report every arc (2,893 and 4,439 lines). Those groups have no ``related_pin``, as Liberty defines them, and ``write_timing_model`` writes them itself. So the crash lies in the report command's handling of a clock tree path arc, not in what the views hold. Reading the views and timing with them is not affected. The earlier record's line that the command works on the slice's views does not hold on these views.
