@@ -113,7 +113,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_SLICE_O
 handoff:
 	$(MAKE) -j$(HANDOFF_CORES) --output-sync=target handoff-files
 	$(HANDOFF_PYTHON) flow/handoff/clock_arrivals.py --work $(HANDOFF_WORK) --out $(HANDOFF_OUT)/otoro_cgra_clocks.csv \
-	  --run "$(HANDOFF_RUN)" > $(HANDOFF_OUT)/otoro_cgra_clocks.rst
+	  --slews $(HANDOFF_OUT)/otoro_cgra_clock_slews.csv --run "$(HANDOFF_RUN)" > $(HANDOFF_OUT)/otoro_cgra_clocks.rst
 	$(PYTHON) flow/handoff/manifest.py --out $(HANDOFF_OUT) --run "$(HANDOFF_RUN)" --from $(HANDOFF_FROM) \
 	  --signoff $(HANDOFF_SIGNOFF_SLICE) $(HANDOFF_SIGNOFF_BASE) $(HANDOFF_SIGNOFF_NARROW)
 

@@ -83,6 +83,21 @@ foreach clock [all_clocks] {
   dict set means [get_full_name $clock] $mean
 }
 
+# CLOCK PIN SLEW
+# The views time each clock from an edge with no slew at its pin. The mean arrivals at the slews
+# that the SoC may give are kept for the integration notes, and the pins go back to no slew.
+set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]]
+set slews_file [open [file rootname $::env(HANDOFF_VIEW_SDC)].slews.tsv w]
+puts $slews_file "clock\tcorner\tslew_ps\tmean_arrival_ps"
+foreach slew {0 20 40 60 80} {
+  set_input_transition $slew $clock_ports
+  foreach clock [all_clocks] {
+    puts $slews_file [format "%s\t%s\t%d\t%.2f" [get_full_name $clock] $corner $slew [mean_clock_arrival [get_full_name $clock]]]
+  }
+}
+close $slews_file
+set_input_transition 0 $clock_ports
+
 # TIMING VIEW
 # The model is written into the work folder and the view only once every arc is rewritten, so
 # that a session that fails leaves no view for make to take as built.
