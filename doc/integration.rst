@@ -183,6 +183,105 @@ Each clock enters at its pin on the north edge. The earliest and latest arrivals
 
 The spread of ``clk`` in release run 12 is 118.7 ps (base) and 105.8 ps (narrowed) at SS, and 73.1 and 83.1 ps at FF. An SoC analysis with the timing views needs no more than the arrivals above, because every arc of the views was computed with the block's propagated clocks. The spread matters only to an analysis that times the block flat.
 
+The views time both clocks from an edge with no slew at their pins. A slower edge at a pin delays every register behind it, and the two clocks do not move together. The view sessions of ``make handoff`` (commit a274c9a, on release run 12's databases) also timed each clock's mean register arrival with 20 to 80 ps of slew at both pins. The SoC adds the figure for its own slew to that clock's arrivals and arcs in the views. The clock-to-output arcs run through the same tree and move by about as much (within 1 ps at ``m_axis_tvalid`` and ``irq`` in a probe on the base top, record "Release run 12"). ``otoro_cgra_clock_slews.csv`` in the hand-off holds the table below.
+
+.. list-table:: Mean register arrival against the slew at the clock pin, ps later than with none, Release run 12
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - clock
+     - slew 20 ps
+     - slew 40 ps
+     - slew 60 ps
+     - slew 80 ps
+   * - base
+     - SS
+     - ``clk``
+     - 4.2
+     - 7.3
+     - 9.2
+     - 11.1
+   * - base
+     - SS
+     - ``axil_clk``
+     - 5.9
+     - 11.8
+     - 16.0
+     - 20.0
+   * - base
+     - TT
+     - ``clk``
+     - 3.5
+     - 5.6
+     - 7.0
+     - 8.3
+   * - base
+     - TT
+     - ``axil_clk``
+     - 5.4
+     - 9.8
+     - 12.8
+     - 15.7
+   * - base
+     - FF
+     - ``clk``
+     - 2.8
+     - 4.6
+     - 5.7
+     - 6.7
+   * - base
+     - FF
+     - ``axil_clk``
+     - 4.6
+     - 7.9
+     - 10.2
+     - 12.3
+   * - narrowed
+     - SS
+     - ``clk``
+     - 6.1
+     - 11.2
+     - 15.4
+     - 18.9
+   * - narrowed
+     - SS
+     - ``axil_clk``
+     - 5.9
+     - 11.9
+     - 16.1
+     - 20.1
+   * - narrowed
+     - TT
+     - ``clk``
+     - 5.1
+     - 8.9
+     - 12.0
+     - 14.4
+   * - narrowed
+     - TT
+     - ``axil_clk``
+     - 5.4
+     - 9.9
+     - 13.0
+     - 15.9
+   * - narrowed
+     - FF
+     - ``clk``
+     - 4.1
+     - 6.9
+     - 9.2
+     - 11.0
+   * - narrowed
+     - FF
+     - ``axil_clk``
+     - 4.6
+     - 8.0
+     - 10.3
+     - 12.5
+
+At 60 ps in the base revision at SS, ``axil_clk`` moves 6.8 ps more than ``clk``. The block's own paths between the two clocks were signed off with both pins driven by ``BUFx4_ASAP7_75t_R`` (the ``func`` constraints), so the SoC should give both pins about the same edge.
+
 Port budgets
 ------------
 
@@ -291,7 +390,7 @@ The top's own logic and the slices' logic away from the SRAMs are timed with the
 Using the views
 ---------------
 
-``make handoff`` writes every view of both revisions into ``build/handoff/`` from the final databases of ``make signoff``. ``HANDOFF_FROM`` points it at another clone's build folder, and each input folder has a variable of its own in ``flow/handoff.mk``. On release run 12's databases it took 3.5 minutes on three threads (37 files, 708.6 MB), most of it in the top's views, which time every output at its pin.
+``make handoff`` writes every view of both revisions into ``build/handoff/`` from the final databases of ``make signoff``. ``HANDOFF_FROM`` points it at another clone's build folder, and each input folder has a variable of its own in ``flow/handoff.mk``. On release run 12's databases it took about 4 minutes on three threads (38 files, 708.6 MB, at commit a274c9a), most of it in the top's views, which time every output at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +415,8 @@ Using the views
      - pin list
    * - ``otoro_cgra_clocks.csv``
      - both revisions' clock arrivals at each corner (the table under "Clocks"), one level up
+   * - ``otoro_cgra_clock_slews.csv``
+     - both revisions' mean register arrivals against the slew at the clock pins (the second table under "Clocks"), one level up
    * - ``otoro_slice/``
      - the slice's LEF, timing views at each corner, GDS, netlist and SPEF at each corner
    * - ``MANIFEST.csv``
@@ -350,7 +451,7 @@ In release run 12 (release 1.3) the slice is signed off (SIGNOFF PASS, also at `
 
 - the deck's rule M4.W.3 at the tops' sign-off (3,860 markers base, 4,199 narrowed in release run 12), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars, which the top's sign-off does not draw. It is listed as the tool's, with the project's own check standing in. The SoC's own DRC, with the SRAMs' layout in place, sees these pads on the bars. Both tops fail sign-off's ``--release`` on this rule alone, and every other sign-off check passes in both revisions
 - the slice views see the slice's clock pin as one lumped capacitance, so the block's timing through them reads the paths between the top and a slice 3 to 4.5 ps kinder at SS than flat timing (setup into the slices, hold out of them), and at most 2.1 ps at FF (record "Slice views: clock slew and output load")
-- the block's own views time ``clk`` and ``axil_clk`` from an ideal edge with no slew at the pins (record "Top views at the port")
+- the block's own views time ``clk`` and ``axil_clk`` from an ideal edge with no slew at the pins (record "Top views at the port"), and the SoC corrects for its slew by the table under "Clocks"
 - the narrowed revision's hold margin at sign-off is +3.1 ps (a path inside the top's load bus), and its setup margin +8.2 ps at sign-off and +4.4 ps in flat timing
 - the per-revision percentages of the power and the IR drop rest on the SRAMs' typical-only view (above)
 

@@ -213,3 +213,20 @@ The GDS, netlists, SPEF, views and logs stay in the build folder and are not com
 --------------------------------
 
 The record "Top views at the port" left a crash of ``report_lib_cell`` on the top's views untraced. On this run's views it stops with a segmentation fault in both ``sta`` (3.1.0) and ``openroad`` (26Q2), on the slice's views as well as the top's, just after it prints "Timing arcs". We cut the base top's fast view down by halves: a copy that keeps only the ``min_clock_tree_path`` group of ``axil_clk`` crashes, and copies of the top's and the slice's fast views without their ``min_clock_tree_path`` and ``max_clock_tree_path`` groups (4 and 2 groups) report every arc (2,893 and 4,439 lines). Those groups have no ``related_pin``, as Liberty defines them, and ``write_timing_model`` writes them itself. So the crash lies in the report command's handling of a clock tree path arc, not in what the views hold. Reading the views and timing with them is not affected. The earlier record's line that the command works on the slice's views does not hold on these views.
+
+Clock pin slew in the hand-off
+------------------------------
+
+The views time ``clk`` and ``axil_clk`` from an edge with no slew at their pins (record "Top views at the port"). A probe session on the base top at SS and FF, with the view script's set-up and sign-off's parasitics, timed the mean register arrival of each clock and the latest and earliest arrival at three outputs with 0 to 80 ps of slew at both clock pins:
+
+::
+
+    slew probe: corner slow slew   0 ps clk mean 524.54 axil_clk mean 549.94 m_axis_tvalid max 734.04 min 632.27 s_axis_tready max 997.91 irq max 752.09
+    slew probe: corner slow slew  60 ps clk mean 533.77 axil_clk mean 565.96 m_axis_tvalid max 743.81 min 641.17 s_axis_tready max 1007.68 irq max 768.88
+    slew probe: corner fast slew   0 ps clk mean 326.30 axil_clk mean 335.06 m_axis_tvalid max 437.31 min 380.69 s_axis_tready max 598.20 irq max 439.34
+    slew probe: corner fast slew  60 ps clk mean 331.98 axil_clk mean 345.23 m_axis_tvalid max 443.32 min 386.16 s_axis_tready max 604.18 irq max 449.99
+
+At 60 ps the outputs of each clock move within 1 ps of its mean arrival (``m_axis_tvalid`` 9.8 ps against 9.2 for ``clk`` at SS, ``irq`` 16.8 against 16.0 for ``axil_clk``), and ``axil_clk`` moves 6.8 ps more than ``clk``. The same session with sign-off's driver on the pins (``BUFx4_ASAP7_75t_R``) read 26.1 ps (``clk``) and 27.5 ps (``axil_clk``) of slew at SS, and 13.1 and 13.4 ps at FF.
+
+Commit a274c9a puts the mean arrivals at 0 to 80 ps into each top view's session and the hand-off (``otoro_cgra_clock_slews.csv``, and a second table in ``otoro_cgra_clocks.rst``), and sets the pins back to no slew before the view is written. ``make handoff HANDOFF_FROM=<release run 12's build> HANDOFF_RUN="Release run 12" -j3`` in a clean clone at a274c9a ran from 03:54:03 to 03:58:09 and wrote 38 files. The six views, both LEF files, both pin lists and the clock table are byte-identical to those that the run above wrote at ef6721c. The slew table is in the integration notes. The probe session itself is not part of the repository; the committed table repeats its mean arrivals to 0.1 ps.
+
