@@ -450,7 +450,7 @@ Open items
 In release run 12 (release 1.3) the slice is signed off (SIGNOFF PASS, also at ``--release``); the tops are not. The views above were written from its databases by ``make handoff``. The open items, each with its figure in ``signoff/pending`` or the record "Release run 12", are:
 
 - the deck's rule M4.W.3 at the tops' sign-off (3,860 markers base, 4,199 narrowed in release run 12), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars, which the top's sign-off does not draw. It is listed as the tool's, with the project's own check standing in. The SoC's own DRC, with the SRAMs' layout in place, sees these pads on the bars. Both tops fail sign-off's ``--release`` on this rule alone, and every other sign-off check passes in both revisions
-- the slice views see the slice's clock pin as one lumped capacitance, so the block's timing through them reads the paths between the top and a slice 3 to 4.5 ps kinder at SS than flat timing (setup into the slices, hold out of them), and at most 2.1 ps at FF (record "Slice views: clock slew and output load")
+- the slice views see the slice's clock pin as one lumped capacitance, so the block's timing through them reads the paths between the top and a slice 3 to 4.7 ps kinder at SS than flat timing (setup into the slices, hold out of them), and at most 2.3 ps at FF, in release run 12's two revisions (record "Slice views: clock slew and output load")
 - the block's own views time ``clk`` and ``axil_clk`` from an ideal edge with no slew at the pins (record "Top views at the port"), and the SoC corrects for its slew by the table under "Clocks"
 - the narrowed revision's hold margin at sign-off is +3.1 ps (a path inside the top's load bus), and its setup margin +8.2 ps at sign-off and +4.4 ps in flat timing
 - the per-revision percentages of the power and the IR drop rest on the SRAMs' typical-only view (above)

@@ -198,7 +198,53 @@ Run after it, on its databases
      - 2.0
      - -1.7
 
-The correlation check times the base revision only. The narrowed top's 3.8 ps between sign-off and flat timing (above) is of the same kind.
+``make check-correlation`` times the base revision. We ran its script on the narrowed top too, after the hand-off (``OTORO_THREADS=4 OTORO_TOP_ODB=build/otoro_cgra/narrow/final.odb OTORO_CORRELATION_OUT=build/correlation-narrow/func checks/correlation.sh``, 03:59 to 04:14). It passed at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, narrowed
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - east hops
+     - 0.3 to 1.1
+     - 0.0 to 0.8
+     - 0.6 to 1.5
+     - -0.1 to 0.8
+   * - west hops
+     - 0.1 to 0.9
+     - 0.4 to 1.3
+     - -2.0 to -1.1
+     - 0.8 to 1.7
+   * - activation link
+     - 4.3 at 4.4 ps of slack
+     - -3.9
+     - 1.8
+     - -1.6
+   * - north load bus
+     - -0.9
+     - -3.8
+     - 0.5
+     - -1.4
+   * - north control
+     - 4.3
+     - -3.2
+     - 1.9
+     - -1.6
+   * - south result bus
+     - -3.8
+     - 4.7 at 31.7 ps of slack
+     - -1.5
+     - 2.3 at 22.2 ps of slack
+   * - scan in
+     - 4.5
+     - -3.6
+     - 1.9
+     - -1.7
+
+The narrowed top's setup at sign-off (+8.2 ps) against flat timing (+4.4 ps) is the activation link's 4.3 ps in this table. Its result bus hold reads 4.7 ps kinder at SS, the closest row to the limit of 5.0 ps in either revision.
 
 Hand-off and comparison
 -----------------------

@@ -8,7 +8,7 @@ The picture is the routed base top of release run 12, as the flow's final report
 
 ## Release 1.3
 
-Release 1.3 is commit ef6721c (annotated tag `v1.3`), the commit that release run 12 built: `make signoff` from a clean clone beside the working checkout, so that sign-off compared the locked limits, run as one command in 2 h 51 min, followed in the same clone by the `--release` runs, `make check-correlation`, `make handoff` and `make compare` (record "Release run 12", `runs/release-12.rst`). **The block is not signed off**: the slice is (SIGNOFF PASS, and PASS at `--release`); both tops end SIGNOFF OPEN on the one pending row, the tool's (rule M4.W.3), and fail at `--release` on that rule alone. Every other sign-off check and every project check passes on release run 12's databases, flat timing of both revisions included, and the top timed with the slice views agrees with flat timing within 4.5 ps at SS and 2.0 ps at FF. The sign-off databases and the hand-off now come from one commit and one clone. Release 1.2 (tag `v1.2`, commit 10dab03, release run 11) had the same verdicts, with its hand-off built by the scripts of a later commit. Release 1.1 (tag `v1.1`, commit b1faa5d, release run 10) had views that read hold up to 8.5 ps kinder than flat timing, and release 1.0 (tag `v1.0`, commit 52ce782, release run 7) missed hold in the narrowed top by 1.4 ps. Commit a274c9a, after the release, adds a table of clock arrivals against the slew at the clock pins to the hand-off; built with it on release run 12's databases, every view, LEF and pin list is byte-identical to the release's. `runs/signoff.csv` holds release run 12's rows; the table of runs is `runs/index.rst`.
+Release 1.3 is commit ef6721c (annotated tag `v1.3`), the commit that release run 12 built: `make signoff` from a clean clone beside the working checkout, so that sign-off compared the locked limits, run as one command in 2 h 51 min, followed in the same clone by the `--release` runs, `make check-correlation`, `make handoff` and `make compare` (record "Release run 12", `runs/release-12.rst`). **The block is not signed off**: the slice is (SIGNOFF PASS, and PASS at `--release`); both tops end SIGNOFF OPEN on the one pending row, the tool's (rule M4.W.3), and fail at `--release` on that rule alone. Every other sign-off check and every project check passes on release run 12's databases, flat timing of both revisions included, and the top timed with the slice views agrees with flat timing within 4.7 ps at SS and 2.3 ps at FF in both revisions. The sign-off databases and the hand-off now come from one commit and one clone. Release 1.2 (tag `v1.2`, commit 10dab03, release run 11) had the same verdicts, with its hand-off built by the scripts of a later commit. Release 1.1 (tag `v1.1`, commit b1faa5d, release run 10) had views that read hold up to 8.5 ps kinder than flat timing, and release 1.0 (tag `v1.0`, commit 52ce782, release run 7) missed hold in the narrowed top by 1.4 ps. Commit a274c9a, after the release, adds a table of clock arrivals against the slew at the clock pins to the hand-off; built with it on release run 12's databases, every view, LEF and pin list is byte-identical to the release's. `runs/signoff.csv` holds release run 12's rows; the table of runs is `runs/index.rst`.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Every figure below comes from release run 12 at commit ef6721c (record "Release 
 | latency | at most 24 cycles, the same for every vector | 19 cycles, spread 0 | bench run `workload`, "Release run 12" |
 | size | about 207,000 placed cells | 8 x 23,501 + 20,629 = 208,637 placed; 8 x 21,609 + 18,102 logic cells | `checks/targets.py size`, "Release run 12" |
 | narrowed revision | 5% of the height to the north; pins kept | 12.96 um strip (5.04%); pins, slice places, slice cell and the strip compared equal with the base revision | `make compare`, "Release run 12" |
-| slice views | the top's timing with the views within a few ps of flat timing | PASS at SS and FF on the base top: at most 4.5 ps kinder at SS (the rows between the top and a slice) and 2.0 ps at FF; the west hops' hold at most 1.4 ps (release run 10: up to 5.9, MISS), the result bus's hold 4.5 ps (8.5) | `make check-correlation`, "Release run 12", "Slice views: clock slew and output load" |
+| slice views | the top's timing with the views within a few ps of flat timing | PASS at SS and FF on both tops: at most 4.5 ps (base) and 4.7 ps (narrowed) kinder at SS (the rows between the top and a slice) and 2.3 ps at FF; the west hops' hold at most 1.4 ps (release run 10: up to 5.9, MISS), the result bus's hold 4.5 ps (8.5) | `make check-correlation`, "Release run 12", "Slice views: clock slew and output load" |
 | hand-off views of the top | within a few ps of the routed top at its pins | every output edge of both revisions within 0.65 ps in delay and slew at SS, TT and FF, on release run 10's tops | "Top views at the port" |
 | verification | bench, coverage 90%, mutants | bench, coverage 100% lines and branches and mutants pass at sign-off at both levels | sign-off runs, CI |
 | scan | 20 chains, shift through every chain | all 20 chains shift on the routed netlists of the slice and of both revisions of the top | `checks/scan_shift.py`, "Release run 12" |
@@ -59,7 +59,7 @@ Closed:
 Open (each sign-off item in `signoff/pending` with its figure, or in the record "Release run 12"):
 - the tops are not signed off. Both carry the deck's rule M4.W.3 (3,860 markers base, 4,199 narrowed in release run 12), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars; the SRAMs have no layout, the slice's own sign-off draws them as their pins and passes, the top's draws nothing there. Listed in `signoff/pending` as the tool's (reason 'tool:'), tried again with sign-off 1.6d in release runs 10, 11 and 12 with the same result; the project's own check `checks/drc_window_markers.py` (`make check-drc-windows`) stands in and finds every such marker over an SRAM. At `--release` no pending row stands, so both tops fail there on this rule alone
 - `make signoff` exits 2 in release run 12, because `signoff-verdicts` requires SIGNOFF PASS and both tops read OPEN on that row
-- the views still see the slice's clock pin as one lumped capacitance, which leaves the rows between the top and a slice 3 to 4.5 ps on the kind side at SS (setup into the slices, hold out of them), within the check's 5 ps
+- the views still see the slice's clock pin as one lumped capacitance, which leaves the rows between the top and a slice 3 to 4.7 ps on the kind side at SS (setup into the slices, hold out of them), within the check's 5 ps; the narrowed top's result bus hold (4.7 ps) is the closest
 - the top's hand-off views time `clk` and `axil_clk` from an ideal edge with no slew at the pins; since commit a274c9a the hand-off gives each clock's mean register arrival at 20 to 80 ps of slew for integration to add (base top at SS: `clk` 9.2 ps and `axil_clk` 16.0 ps later at 60 ps; `doc/integration.rst`, "Clocks"), and the views themselves stay single-slew
 - thin margins: the narrowed top's hold at sign-off is +3.1 ps (in the load bus's first stage; +2.5 in release run 11) and its setup +4.4 ps in flat timing (+8.2 at sign-off, the views' lumped clock pin); the base top's port-register skew is 44.9 ps against 53.3
 - the tops did not repeat exactly between release runs 11 and 12, whose builds differ only in the hand-off scripts and in a refactor of the slice views' script that wrote byte-identical views on release run 10's databases: every top figure moved by a few ps from global route on (462 and 468 hold buffers in the base top), while the slice repeated bit for bit; not traced
