@@ -227,9 +227,12 @@ check-flat:
 	done; exit $$status
 
 # The slice views against flat timing, port group by port group, at SS and FF in functional mode
-# (checks/correlation.sh). Not part of make signoff: its rows go into the release record.
+# (checks/correlation.sh), in both revisions. Not part of make signoff: its rows go into the release record.
 check-correlation:
-	checks/correlation.sh
+	status=0; checks/correlation.sh || status=1; \
+	  OTORO_TOP_ODB=$(abspath build/otoro_cgra/narrow/final.odb) OTORO_CORRELATION_OUT=$(abspath build/correlation/narrow/func) \
+	    checks/correlation.sh || status=1; \
+	exit $$status
 
 # Every chain of both levels shifted through the routed netlists, the slice's chains at the top too,
 # in both revisions of the top.

@@ -244,7 +244,7 @@ Run after it, on its databases
      - 1.9
      - -1.7
 
-The narrowed top's setup at sign-off (+8.2 ps) against flat timing (+4.4 ps) is the activation link's 4.3 ps in this table. Its result bus hold reads 4.7 ps kinder at SS, the closest row to the limit of 5.0 ps in either revision.
+``make check-correlation`` now runs both revisions (the narrowed one into ``build/correlation/narrow/``). Run so in release run 12's clone with that Makefile change (4 threads, 04:14 to 04:46), it passed at both corners in both revisions, with the same rows as above. The narrowed top's setup at sign-off (+8.2 ps) against flat timing (+4.4 ps) is the activation link's 4.3 ps in this table. Its result bus hold reads 4.7 ps kinder at SS, the closest row to the limit of 5.0 ps in either revision.
 
 Hand-off and comparison
 -----------------------

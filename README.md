@@ -82,7 +82,7 @@ Tools that the project needs, as installed on the build machine: the `signoff` c
 | `make top-eco-hold`, `-narrow` | the hold-buffer ECO round on a routed top |
 | `make compare` | the layout comparison of the two revisions: slice cell (hash and XOR), slice places, pins and the narrowed strip |
 | `make handoff` | the hand-off views of both revisions and of the slice into `build/handoff/`, with a manifest (`flow/handoff.mk`) |
-| `make check-correlation` | the top timed with the slice views against flat timing, per port group at SS and FF; not part of `make signoff` |
+| `make check-correlation` | the top timed with the slice views against flat timing, per port group at SS and FF, in both revisions (the narrowed one into `build/correlation/narrow/`); not part of `make signoff` |
 | `make pictures` | the layout pictures in `doc/images` |
 
 `build/` may be a link to a folder outside the checkout. CI runs `.ci/run`, which calls `make ci`. Figures that rest on the SRAMs' typical-only views are estimates.
