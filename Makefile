@@ -97,7 +97,7 @@ SIGNOFF_OUT = build/signoff
 SLICE_FINAL = build/otoro_slice/base
 TOP_FINAL = build/otoro_cgra/base
 
-.PHONY: signoff release release-slice release-top release-top-base release-top-narrow \
+.PHONY: fingerprints signoff release release-slice release-top release-top-base release-top-narrow \
   signoff-slice signoff-top signoff-top-base signoff-top-narrow signoff-verdicts own-checks own-layout-checks \
   check-targets check-scan check-flat check-correlation check-drc-windows
 
@@ -108,7 +108,13 @@ TOP_FINAL = build/otoro_cgra/base
 # fails unless every run passed.
 signoff:
 	status=0; $(MAKE) -k -j3 signoff-slice signoff-top own-layout-checks || status=1; \
-	  $(MAKE) -k check-targets check-drc-windows || status=1; $(MAKE) signoff-verdicts || status=1; exit $$status
+	  $(MAKE) -k check-targets check-drc-windows || status=1; $(MAKE) signoff-verdicts || status=1; \
+	  $(MAKE) fingerprints || status=1; exit $$status
+
+# Tools, processor, every stage's results and the logs' key lines of this build, to compare two
+# builds stage by stage (doc/plan.rst, "Repeatability").
+fingerprints:
+	$(PYTHON) checks/fingerprints.py --build build --out build/fingerprints.txt
 
 SIGNOFF_RUNS = otoro_slice otoro_cgra otoro_cgra-narrow
 
@@ -126,7 +132,8 @@ release: release-top
 
 # Each level ends with the threshold-voltage ECO round on its routed database (flow/scripts/eco.tcl),
 # on the flow's own extraction, which read hold 4 ps better than sign-off on the slice, hence the
-# margins. The hold-buffer round (flow/scripts/eco_hold.tcl, make top-eco-hold) is left out of the
+# margins. Setup is repaired to the same margin at both levels, which leaves the setup guard of
+# doc/plan.rst ("Guard bands"). The hold-buffer round (flow/scripts/eco_hold.tcl, make top-eco-hold) is left out of the
 # release run unless RELEASE_HOLD_ROUND = 1: its detailed routing reroutes the whole top (a copy of
 # release run 5's base top took 35 minutes for the first iteration on 4 threads, against 26 minutes
 # for the first of the flow's own), and release run 5's sign-off passed hold at +7.9 / +9.8 ps without
@@ -137,7 +144,8 @@ RELEASE_HOLD_ROUND ?= 0
 release-slice:
 	$(MAKE) slice-place SLICE_VARIANT=base SLICE_CORES=$(RELEASE_CORES)
 	$(MAKE) slice-final SLICE_VARIANT=base SLICE_CORES=$(RELEASE_CORES)
-	$(MAKE) slice-eco SLICE_VARIANT=base SLICE_CORES=$(RELEASE_CORES) SLICE_ECO_HOLD_MARGIN=$(RELEASE_ECO_MARGIN)
+	$(MAKE) slice-eco SLICE_VARIANT=base SLICE_CORES=$(RELEASE_CORES) SLICE_ECO_HOLD_MARGIN=$(RELEASE_ECO_MARGIN) \
+	  SLICE_ECO_SETUP_MARGIN=$(RELEASE_ECO_MARGIN)
 
 # The base netlist first, since the narrowed revision starts from it.
 release-top: release-slice

@@ -450,10 +450,54 @@ Take the input handshake of iteration *j* at edge *t*, the edge that ends step *
      - 24
      - the specification's limit
 
+Guard bands
+-----------
+
+A figure that sign-off judges moves between two builds of the same commit: the release 1.3 flow (commit ef6721c, release run 12) and the same flow inputs built on a second machine of the same kind (commit 6bf93df, record "Rebuild 1") gave the differences below. Each level is given a guard at least as large as the largest difference seen at any level, and the flow's repair targets are set to leave it. The guards are derived from one pair of builds; the two rebuilds of the release 1.4 commit add two more pairs, and a guard grows wherever they show a larger difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off's corner)
+     - largest difference seen between the two builds
+     - guard at slice and top
+     - how the flow leaves it
+   * - setup slack (SS)
+     - 3.6 ps (base top, +12.6 and +9.0 ps); slice 0.7 ps
+     - 4 ps
+     - the threshold-voltage ECO round on the routed database repairs setup to 8 ps on the flow's extraction at both levels (the slice's was 3 ps up to release 1.3)
+   * - hold slack (FF)
+     - 2.1 ps (narrowed top, +3.1 and +1.0 ps); slice 0.8 ps
+     - 2.5 ps
+     - hold repair on the global routes to 14 ps (40 ps more at the slices' inputs), and the ECO round to 8 ps
+   * - signal slew (SS, TT, FF; limit 320 ps)
+     - 62.4 ps (narrowed top's worst at SS, 251.2 and 313.6 ps)
+     - 64 ps (20%)
+     - ``repair_design`` keeps 20% under the limit at placement and on the slice's global routes, and 30% at the top's clock tree and global routes; the global-route repair, the last at each level, reads SS, TT and FF
+   * - capacitance (SS, TT, FF)
+     - not recorded by either build
+     - 20% of each pin's limit, until the rebuilds give a figure
+     - ``repair_design`` keeps 20% under the limit at every repair (``CAP_MARGIN``)
+   * - clock-pin slew (TT; limit 60 ps)
+     - 6.2 ps (narrowed top, 48.9 and 55.1 ps)
+     - 6.5 ps, so 53.5 ps
+     - none: the top's trunk and the tree builder have no slew target. Release run 12 met it (48.9 ps at most), the rebuild did not (55.1 ps). Listed as a guard that the design can't yet be shown to meet
+   * - port-register offset (bar 53.3 ps)
+     - 8.9 ps (base top, 44.9 and 36.0 ps)
+     - 9 ps, so 44.3 ps
+     - none in the flow: the offset follows the top's tree. Release run 12's base top (44.9 ps) was over it and the rebuild's narrowed top (44.0 ps) under it. Listed as a guard that the design does not meet
+
+The tops' worst setup path and the narrowed top's worst slew in the rebuild lay on one net, the output shift amount fanned out to every lane's shifter (about 99 loads behind one buffer). The RTL now keeps one copy of ``run_out_shift`` for each lane (``otoro_control``), so that each lane's stages are driven from a register placed with them.
+
+Repeatability
+-------------
+
+Every flow step runs at a fixed thread count (slice 8, each top revision 7, views 1), and ``make signoff`` ends by writing ``build/fingerprints.txt`` (``checks/fingerprints.py``, also ``make fingerprints``): the tools' binaries, the processor, the SHA-256 of every stage's results and the logs' key lines (global placement's last iteration, detailed placement's HPWL, routed vias, inserted buffers, the ECO rounds' swaps). Two builds are compared with ``diff`` on those files; the first stage whose line differs is where they part. What has been shown so far is in record "Repeatability 1".
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit b9ad013 ("Shorten the slice's hop and prefetch paths in the RTL"), the last commit that changed ``rtl/``. Both levels were built to GDS and signed off on it. A later RTL change must cite a report, a review finding or a failing test. The changes made after the freeze are in the model, the cases and the bench, which gained runs from random initial memory contents, and in the constraints and flow.
+The RTL was frozen at commit b9ad013 ("Shorten the slice's hop and prefetch paths in the RTL"), and both levels were built to GDS and signed off on it through release 1.3. A later RTL change must cite a report, a review finding or a failing test. One has been made since: the per-lane copies of the output shift amount in ``otoro_control``, which cite the narrowed top's sign-off electrical report in record "Rebuild 1" (21 pins over 320 ps at FF, the worst on that net) and its worst setup path, which starts at ``u_control/run_out_shift[2]``. The copies are taken on the same edges as the single register was, so the block's behaviour at its ports is unchanged; the bench, coverage and mutants were run again on it. The changes made after the freeze are in the model, the cases and the bench, which gained runs from random initial memory contents, and in the constraints and flow.
 
 Changes from the first plan
 ---------------------------

@@ -25,8 +25,10 @@ slice-cts:
 	cp -p $(SLICE_RESULTS)/4_cts.odb $(SLICE_OUT)/cts.odb
 	cp -p $(SLICE_RESULTS)/4_cts.sdc $(SLICE_OUT)/cts.sdc
 
+# The global route's repair is the slice's last electrical one, so it reads every corner that
+# sign-off judges (flow/common.mk).
 slice-grt: slice-cts
-	$(SLICE_BACKEND) grt
+	$(SLICE_BACKEND) CORNERS='$(OTORO_REPAIR_CORNERS)' grt
 	cp -p $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_OUT)/global_route.odb
 
 slice-route: slice-grt
@@ -52,12 +54,13 @@ slice-final: slice-route
 SLICE_ECO_VARIANT = $(SLICE_VARIANT)_eco
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/otoro_slice/$(SLICE_ECO_VARIANT)
 SLICE_ECO_ORFS = $(subst FLOW_VARIANT=$(SLICE_VARIANT) ,FLOW_VARIANT=$(SLICE_ECO_VARIANT) ,$(SLICE_ORFS)) \
-  OTORO_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) OTORO_ECO_SETUP_MARGIN=3 OTORO_ECO_GUARD=10 \
+  OTORO_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) OTORO_ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) OTORO_ECO_GUARD=10 \
   GDS_ALLOW_EMPTY='fake.*' OTORO_ECO_SDC=$(OTORO_FLOW_ROOT)/constraints/otoro_slice.sdc \
   $(if $(SLICE_ECO_SPEF_DIR),OTORO_ECO_SPEF_DIR=$(abspath $(SLICE_ECO_SPEF_DIR)))
 # Sign-off's parasitics folder (build/signoff/otoro_slice/parasitics) from a run on the same routed slice.
 SLICE_ECO_SPEF_DIR ?=
 SLICE_ECO_HOLD_MARGIN ?= 3
+SLICE_ECO_SETUP_MARGIN ?= 3
 
 .PHONY: slice-eco
 slice-eco:
@@ -122,7 +125,8 @@ top-cts$(2):
 # Global routing is the top's own step (flow/otoro_cgra/global_route.tcl), and the later steps run
 # by name, since the flow's route and finish targets would run its global route again.
 top-grt$(2): top-cts$(2)
-	$$(call top_backend,$(1)) RUN_SCRIPT=$$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$$(call top_backend,$(1)) CORNERS='$$(OTORO_REPAIR_CORNERS)' RUN_SCRIPT=$$(TOP_FLOW)/global_route.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt run
 	cp -p $$(TOP_RESULTS)/$(1)/5_1_grt.odb $$(TOP_BUILD)/$(1)/
 
 top-route$(2): top-grt$(2)

@@ -44,6 +44,16 @@ override export LIB_FILES = $(foreach lib,$($(CORNER)_$(LIB_MODEL)_LIB_FILES), \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(OTORO_SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(OTORO_SRAM_LIBS)
+# Sign-off judges slew and capacitance at SS, TT and FF. The last electrical repair of each level,
+# on the global routes, therefore loads the typical corner too (OTORO_REPAIR_CORNERS in
+# flow/flow.mk, given to that stage alone); the other stages time the two corners that bind setup
+# and hold.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(OTORO_SRAM_LIBS)
+
+# ELECTRICAL GUARD BANDS (doc/plan.rst, "Guard bands")
+# repair_design keeps each net's estimated capacitance this many percent under its limit at every
+# repair. Slew margins are set by level and stage.
+export CAP_MARGIN = 20
 
 # FLOORPLAN
 export MACRO_ROWS_HALO_X = 2

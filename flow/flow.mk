@@ -5,6 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 SLICE_VARIANT ?= base
 # Threads of each flow step. Results repeat exactly only at a fixed count.
 SLICE_CORES ?= 4
+# The corners of the last electrical repair at each level, on the global routes: every corner that
+# sign-off judges slew and capacitance at (flow/common.mk names their libraries).
+OTORO_REPAIR_CORNERS = slow typical fast
 SLICE_WORK = $(OTORO_FLOW_ROOT)/build/otoro_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/otoro_slice/$(SLICE_VARIANT)
 SLICE_OUT = $(SLICE_WORK)/$(SLICE_VARIANT)

@@ -142,7 +142,7 @@ module otoro_cgra
   mode_e run_mode;
   logic [23:0] run_mx_shape;
   logic [8:0] run_mx_weight;
-  logic [4:0] run_out_shift;
+  logic [COLS-1:0][4:0] run_out_shift;
   logic [5:0] run_loop_ii_m1;
   logic [4:0] run_loop_latency;
   logic [23:0] run_lane_delay;

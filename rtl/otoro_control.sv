@@ -34,7 +34,7 @@ module otoro_control
   output mode_e       run_mode,
   output logic [23:0] run_mx_shape,
   output logic [8:0]  run_mx_weight,
-  output logic [4:0]  run_out_shift,
+  output logic [COLS-1:0][4:0] run_out_shift, // one copy for each output lane
   output logic [5:0]  run_loop_ii_m1,
   output logic [4:0]  run_loop_latency,
   output logic [23:0] run_lane_delay,
@@ -113,11 +113,24 @@ module otoro_control
       run_mode <= ctrl_mode;
       run_mx_shape <= mx_shape;
       run_mx_weight <= mx_weight;
-      run_out_shift <= out_shift;
       run_loop_ii_m1 <= loop_ii_m1;
       run_loop_latency <= loop_latency;
       run_lane_delay <= lane_delay;
       run_load_cfg <= load_cfg;
+    end
+  end
+
+  // OUTPUT SHIFT, ONE COPY A LANE
+  // The shift amount selects every stage of each lane's shifter (otoro_round_saturate), so one
+  // register drove about 100 loads spread over the eight lanes: the routed top's worst slew and its
+  // worst setup path both sat on that net (sign-off electrical report of the narrowed top, rebuild
+  // of release 1.3). Each lane gets a copy, taken on the same edges; keep stops synthesis from
+  // merging the copies back into one register.
+  for (genvar lane = 0; lane < COLS; lane++) begin : g_out_shift
+    (* keep *) always_ff @(posedge clk) begin
+      if (state == STATE_IDLE) begin
+        run_out_shift[lane] <= out_shift;
+      end
     end
   end
 

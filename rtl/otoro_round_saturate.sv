@@ -5,7 +5,7 @@ module otoro_round_saturate
   input  logic                     clk,
   input  logic                     reset,           // stream reset
   input  logic                     loop_mode,
-  input  logic [4:0]               shift,
+  input  logic [COLS-1:0][4:0]     shift,           // the same amount, one copy a lane
   input  logic [COLS*PSUM_W-1:0]   aligned,
   input  logic                     aligned_valid,
   input  logic                     aligned_last,
@@ -28,7 +28,7 @@ module otoro_round_saturate
     // (S + 2^(s-1)) >>> s equals (S >>> s) plus bit s-1 of S. Shifting {S, 0} gives both
     // at once, and bit 0 is 0 for s = 0. Loop lanes keep their 16 bits and no rounding.
     assign extended = {aligned[lane*PSUM_W +: PSUM_W], 1'b0};
-    assign shifted = extended >>> shift;
+    assign shifted = extended >>> shift[lane];
 
     always_ff @(posedge clk) begin
       if (loop_mode) begin

@@ -39,6 +39,7 @@ export ADDITIONAL_LEFS = $(OTORO_SLICE_VIEWS)/otoro_slice.lef
 export ADDITIONAL_LIBS = $(OTORO_SLICE_VIEWS)/otoro_slice_slow.lib $(OTORO_SRAM_LIBS)
 export SLOW_LIB_FILES += $(OTORO_SLICE_VIEWS)/otoro_slice_slow.lib
 export FAST_LIB_FILES += $(OTORO_SLICE_VIEWS)/otoro_slice_fast.lib
+export TYPICAL_LIB_FILES += $(OTORO_SLICE_VIEWS)/otoro_slice_typical.lib
 
 # FLOORPLAN
 # Bands around the slice row, in um. The die follows from the slice's own size.
@@ -112,6 +113,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Placement's repair keeps estimated slews 20% under the limit, as the slice's does; the clock
+# tree's and the global route's repairs keep 30% (post_cts.tcl, global_route.tcl).
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/repair.tcl
 export POST_RESIZE_TCL = $(OTORO_SCRIPTS)/connect_supply.tcl
