@@ -124,7 +124,8 @@ top-cts$(2):
 
 # Global routing is the top's own step (flow/otoro_cgra/global_route.tcl), and the later steps run
 # by name, since the flow's route and finish targets would run its global route again.
-top-grt$(2): top-cts$(2)
+# The typical slice view too: the global route's repair reads the typical corner.
+top-grt$(2): top-cts$(2) $$(TOP_ABSTRACT)/otoro_slice_typical.lib
 	$$(call top_backend,$(1)) CORNERS='$$(OTORO_REPAIR_CORNERS)' RUN_SCRIPT=$$(TOP_FLOW)/global_route.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt run
 	cp -p $$(TOP_RESULTS)/$(1)/5_1_grt.odb $$(TOP_BUILD)/$(1)/

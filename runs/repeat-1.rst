@@ -55,3 +55,29 @@ The fingerprints of this slice build are kept as an excerpt below (``python3 che
     log .../6_0_eco.log eco: 10 cells swapped faster for max slack, 0 endpoints under 0 ps left
 
 The database files (``.odb``) carry no date, so their hashes compare between builds. A GDS file does: its library header holds the time it was written (this build's slice: 2026-12-24 10:39:39), so two equal layouts give different file hashes, and GDS is compared by ``checks/compare.py``'s cell digest, which reads shapes and placements only.
+
+The top, twice on this machine
+------------------------------
+
+Commit a3147f4's top was built twice to its clock tree with the slice views of the global placement (``make top-place`` then ``make top-grt``, ``TOP_SLICE_STAGE=global_place``, 4 threads each): in ``/work/main`` (clock tree 10:46 to 11:17) and in a clean clone at ``/var/cache/repro-b-clone`` (to 11:45), partly side by side with other runs. Both stopped at the global route, whose new typical corner needs the slice's typical view, which ``top-grt`` did not yet ask for outside ``make signoff`` (fixed after a3147f4; ``make signoff`` builds that view first and is not affected).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - ``/work/main``
+     - ``/var/cache/repro-b-clone``
+   * - ``synth.v``
+     - ``efd5a9f41d707986``
+     - ``c3adde6ec2d3600f``
+   * - ``2_floorplan.odb``
+     - ``b735b4733f561349``
+     - ``b735b4733f561349``
+   * - ``3_place.odb``
+     - ``b3684aeff2a7cb10``
+     - ``b3684aeff2a7cb10``
+   * - ``4_cts.odb`` (both 25,965,950 bytes)
+     - ``2dda006a8263e7a4``
+     - ``232b4d5556a40599``
+
+The netlists differ only in Yosys's ``src`` attributes, which name the RTL files by their path (``../../../work/main/rtl/...`` against ``../../../var/cache/repro-b-clone/rtl/...``); the floorplans and placements built from them are identical. The clock tree stage then differs, from identical placed databases, inputs and thread counts, at equal file size. So the top's clock tree stage (the trunk, the clock regions' balancing, the tree builder and the post-tree repair, ``flow/otoro_cgra/cts.tcl`` and ``post_cts.tcl``) does not repeat from run to run, which accounts for release runs 11 and 12 giving different tops from the same slice. Which command in that stage parts the two has not been found yet: the next step is to write the database after each of its steps in two runs and compare them.

@@ -43,7 +43,7 @@ Every figure below comes from release run 12 at commit ef6721c (record "Release 
 Closed:
 - specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table (`doc/design_review.rst`) and integration notes (`doc/integration.rst`)
 - reference model and generated cases, full RTL of both levels, self-checking testbench of twelve runs, which CI also runs from random initial flop and memory contents
-- RTL freeze at commit b9ad013 (`doc/plan.rst`, "RTL freeze"); later RTL changes must cite a report, a review finding or a failing test
+- RTL freeze at commit b9ad013 (`doc/plan.rst`, "RTL freeze"); later RTL changes must cite a report, a review finding or a failing test. One since: per-lane copies of the output shift amount (a3147f4, citing record "Rebuild 1"); bench, coverage and mutants pass on it (the same four survivors at the top), and release 1.3 was built before it
 - the slice: SIGNOFF PASS in release run 12, and at `--release`
 - `make signoff` as one command from a clean clone: 2 h 51 min in release run 12 (target 6 h)
 - the tops in release run 12: every sign-off check but the tool's DRC row passes in both revisions (setup, hold, clocks, electrical, IR, LVS, routing, levels among them); 0 global-route overflow without `-allow_congestion`
@@ -57,12 +57,13 @@ Closed:
 - the project's own checks: floorplan and pin comparison, layout comparison, four-state simulation, scan shift simulation, flat timing, utilization, channels, SLVT share, IR drop added per rail, size against the estimate, die areas
 
 Open (each sign-off item in `signoff/pending` with its figure, or in the record "Release run 12"):
+- rebuilding release 1.3 on a second machine failed the narrowed top (record "Rebuild 1": 21 pins over the 320 ps slew limit at FF on the output shift amount's net, and margins inside the spread between builds). Commit a3147f4 gives each output lane its own copy of the shift amount (RTL, `otoro_control`), makes each level's last electrical repair read SS, TT and FF with 20% capacitance margin, repairs slice setup to 8 ps, and sets guard bands (`doc/plan.rst`, "Guard bands"; the clock-pin slew and port-register offset guards have no repair target in the flow and are not shown to be met). Its first clean rebuild (record "Rebuild 2") has the slice signed off (SIGNOFF PASS, setup +6.7 ps, hold +8.3 ps) and the tops still building when this was written; release 1.4 needs that run and a second rebuild of a3147f4 in another session, both passing
+- repeatability (record "Repeatability 1", plan "Repeatability"): the slice repeats bit for bit on two different processors (Intel and AMD) and from clones at other paths, so release run 12's different slice is not the processor's arithmetic; its tools' binaries were not recorded and the cause is not found. The top's clock tree stage gives different databases from identical placed inputs on one machine, which explains the tops' differences between release runs 11 and 12; the command inside that stage is not found yet. `make signoff` now ends with `build/fingerprints.txt` for comparing builds
 - the tops are not signed off. Both carry the deck's rule M4.W.3 (3,860 markers base, 4,199 narrowed in release run 12), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars; the SRAMs have no layout, the slice's own sign-off draws them as their pins and passes, the top's draws nothing there. Listed in `signoff/pending` as the tool's (reason 'tool:'), tried again with sign-off 1.6d in release runs 10, 11 and 12 with the same result; the project's own check `checks/drc_window_markers.py` (`make check-drc-windows`) stands in and finds every such marker over an SRAM. At `--release` no pending row stands, so both tops fail there on this rule alone
 - `make signoff` exits 2 in release run 12, because `signoff-verdicts` requires SIGNOFF PASS and both tops read OPEN on that row
 - the views still see the slice's clock pin as one lumped capacitance, which leaves the rows between the top and a slice 3 to 4.7 ps on the kind side at SS (setup into the slices, hold out of them), within the check's 5 ps; the narrowed top's result bus hold (4.7 ps) is the closest
 - the top's hand-off views time `clk` and `axil_clk` from an ideal edge with no slew at the pins; since commit a274c9a the hand-off gives each clock's mean register arrival at 20 to 80 ps of slew for integration to add (base top at SS: `clk` 9.2 ps and `axil_clk` 16.0 ps later at 60 ps; `doc/integration.rst`, "Clocks"), and the views themselves stay single-slew
 - thin margins: the narrowed top's hold at sign-off is +3.1 ps (in the load bus's first stage; +2.5 in release run 11) and its setup +4.4 ps in flat timing (+8.2 at sign-off, the views' lumped clock pin); the base top's port-register skew is 44.9 ps against 53.3
-- the tops did not repeat exactly between release runs 11 and 12, whose builds differ only in the hand-off scripts and in a refactor of the slice views' script that wrote byte-identical views on release run 10's databases: every top figure moved by a few ps from global route on (462 and 468 hold buffers in the base top), while the slice repeated bit for bit; not traced
 - the hold-buffer round (`make top-eco-hold`) is left out of `make signoff`; its last trial, on release run 7's narrowed top, did not converge in detailed routing
 - mutants that survive the testbench: 2 of 30 and 2 of 20 at the top (the accumulator's write clock inverted in slice 0, the `clk` reset synchronizer's first stage stuck at 0, and two in row 3's weight shadow in loop mode), 1 and 1 at the slice (one unused context bit, the weight fetch request in loop mode); the bars pass, and no test at the ports sees them (record "Mutation and coverage after the random loop programs" gives each reason; the reset synchronizer's release cycle is not in the specification, which lets the start latency vary)
 
