@@ -536,3 +536,23 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
      - 78.1% (top's core with the slice abstracts)
      - "Release run 12"
+   * - rebuild 1 (second machine, 6bf93df)
+     - slice and tops
+     - GDS from a clean clone; slice PASS; base top OPEN (the tool's M4.W.3); narrowed top FAIL on ``electrical`` (21 pins over 320 ps at FF)
+     - +0.9, +9.0 and +8.2 (sign-off, SS)
+     - 0.0
+     - +7.5, +8.6 and +1.0 ps at FF
+     - 0
+     - base: the tool's M4.W.3 row
+     - not given
+     - "Rebuild 1"
+   * - rebuild 2 (a3147f4)
+     - slice
+     - GDS from a clean clone, ECO round (setup margin 8 ps); sign-off PASS; tops still building when recorded
+     - +6.7 (sign-off, SS)
+     - 0.0
+     - +8.3 ps
+     - not recorded
+     - not recorded
+     - not recorded
+     - "Rebuild 2"
