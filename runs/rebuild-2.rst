@@ -57,3 +57,51 @@ Worst slew and capacitance of the slice at each corner, from sign-off's ``electr
    * - FF
      - 157.1 ps (``bank_a/_1081_/A2``)
      - 9.688 fF (the same pin)
+
+Tops
+----
+
+From the flow's logs (global route, at SS for setup and FF for hold, with the flow's parasitics; then the routed top before the ECO round):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - base
+     - narrowed
+   * - global route, before repair
+     - -70.5 / +7.9 ps (worst: ``u_round_saturate/g_lane[7].floor_value[10]``)
+     - -56.3 / +7.0 ps
+   * - hold buffers at global route; after that repair
+     - 261; -48.0 / +5.6 ps (5 slew violations after the incremental route, 0 after one more repair)
+     - 469; -8.3 / +9.6 ps (0 slew violations after the incremental route)
+   * - routed, before the ECO round (flow's extraction)
+     - +14.5 / +3.2 ps; the round swapped 14 cells slower for hold
+     - not read yet
+
+Detailed routing of both tops ran from about 13:05 and 13:20 to 15:23 (release run 12: 55 and 50 minutes), with the load average between 16 and 23 on 15 cores while CI ran beside it.
+
+Sign-off's timing and electrical checks of both tops passed (``slack`` 36 of 36 items, ``electrical`` 13 of 13, ``clocks`` 16 of 16, in both revisions). Figures from sign-off's reports (``timing/func/CORNER/sta.tsv``, ``max_slew.rpt``, ``max_capacitance.rpt``), functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - narrowed
+   * - setup at SS
+     - +14.5 ps (``u_control/run_mode[1]`` to ``u_round_saturate/g_lane[5].floor_value[9]``)
+     - +8.0 ps (``u_control/run_mode[1]`` to ``g_lane[2].floor_value[2]``)
+   * - hold at FF
+     - +7.1 ps (``u_load_bus/data_stage[0][0]`` to ``[0][64]``)
+     - +8.2 ps (``u_load_bus/enable_stage[0][15]`` to ``u_output_fifo/m_axis_tvalid``, scan input)
+   * - worst slew at SS / TT / FF (limit 320 ps)
+     - 222.9 / 205.4 / 204.8 ps (``u_output_fifo``)
+     - 253.2 / 245.8 / 242.4 ps (``u_control/wire7323/A``)
+   * - worst capacitance at SS / TT / FF (limit 23.04 fF)
+     - 11.72 / 12.43 / 13.52 fF (``u_round_saturate/_6565_/Y``)
+     - 11.41 / 12.12 / 13.21 fF (the same pin)
+
+Against rebuild 1, the narrowed top's worst slew at FF went from 330.8 ps (21 pins over the limit) to 242.4 ps, and no slew in either top is within the 64 ps guard of the limit. Setup and hold in both tops are above their guards (4 and 2.5 ps). The worst setup path of both tops now starts at the mode register (``run_mode``, the loop lanes' select), no longer at the shift amount.
+
+Still to come when this was written (15:55): the tops' DRC, LVS and remaining checks, their verdicts, the project's checks and ``build/fingerprints.txt``.
