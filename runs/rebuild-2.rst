@@ -104,4 +104,12 @@ Sign-off's timing and electrical checks of both tops passed (``slack`` 36 of 36 
 
 Against rebuild 1, the narrowed top's worst slew at FF went from 330.8 ps (21 pins over the limit) to 242.4 ps, and no slew in either top is within the 64 ps guard of the limit. Setup and hold in both tops are above their guards (4 and 2.5 ps). The worst setup path of both tops now starts at the mode register (``run_mode``, the loop lanes' select), no longer at the shift amount.
 
-Still to come when this was written (15:55): the tops' DRC, LVS and remaining checks, their verdicts, the project's checks and ``build/fingerprints.txt``.
+
+Verdicts (16:48)
+----------------
+
+- ``otoro_cgra-base``: **SIGNOFF OPEN**, 28 checks passed; open: ``drc`` alone, the tool's pending row M4.W.3 (3,825 markers, over the slices' SRAMs as before). Clock-pin slew 41.5 ps at TT, port-register offset 39.1 ps (bar 53.3), power 358.9 mW. Not signed off.
+- ``otoro_cgra-narrow``: **SIGNOFF OPEN**, 28 checks passed; open: ``drc`` alone, M4.W.3 (4,105 markers). Clock-pin slew 35.4 ps, port-register offset 33.5 ps, power 359.0 mW. Not signed off.
+- LVS, IR, routing, gate-level simulation, mutants and the rest pass in both. Of the project's checks in ``make signoff``, flat timing passed in both modes at SS and FF on the base top and in func at SS on the narrowed one, and the layout comparison read COMPARE PASS, when this was written; the rest (scan shift, four-state, targets, DRC windows) and ``build/fingerprints.txt`` were still to come, so this rebuild is not yet shown to pass every project check.
+
+So the first rebuild of a3147f4 meets point 4 at sign-off: SIGNOFF PASS at the slice and OPEN on the tool's row alone at both tops. Both clock-pin slews (41.5 and 35.4 ps) are within the 53.5 ps guard, and both port-register offsets (39.1 and 33.5 ps) are within the 44.3 ps guard, in this build.
