@@ -113,3 +113,5 @@ Verdicts (16:48)
 - LVS, IR, routing, gate-level simulation, mutants and the rest pass in both. Of the project's checks in ``make signoff``, flat timing passed in both modes at SS and FF on the base top and in func at SS on the narrowed one, and the layout comparison read COMPARE PASS, when this was written; the rest (scan shift, four-state, targets, DRC windows) and ``build/fingerprints.txt`` were still to come, so this rebuild is not yet shown to pass every project check.
 
 So the first rebuild of a3147f4 meets point 4 at sign-off: SIGNOFF PASS at the slice and OPEN on the tool's row alone at both tops. Both clock-pin slews (41.5 and 35.4 ps) are within the 53.5 ps guard, and both port-register offsets (39.1 and 33.5 ps) are within the 44.3 ps guard, in this build.
+
+By 16:56 the project's checks had also read: targets 6 of 6 passed; DRC windows 4,650 (base) and 4,874 (narrowed) marker edges of M4.W.5 and M4.W.3, 0 failed; flat timing PASS in both modes at SS and FF on both revisions (8 of 8); layout comparison COMPARE PASS (16 passed); scan shift of all 20 chains passed at least on the base top (the log was not read further for the narrowed revision and the four-state run). ``signoff-verdicts`` failed as it must on the two OPEN verdicts, and ``make fingerprints`` was running.
