@@ -1,7 +1,7 @@
 Rebuild 2 (first of the two rebuilds of commit a3147f4)
 =======================================================
 
-``make signoff`` as one command in a clean clone of commit a3147f4 at ``/work/rebuild2``, beside the working checkout, on this machine (Intel Xeon, 15 cores), started at 10:46:04. This record is written while the run goes on: the slice is finished and signed off; the two tops were in detailed routing at 14:52, far later than release run 12's pace (the slice's global route alone took 11 min 32 s against about 4 minutes, now with three corners, and the machine ran other work beside it: a slice build of commit 6bf93df until 10:39, two top builds to their clock tree until 11:45, and CI from 14:53). The tops' figures, the project's checks and the comparison below are to be added when the run ends.
+``make signoff`` as one command in a clean clone of commit a3147f4 at ``/work/rebuild2``, beside the working checkout, on this machine (Intel Xeon, 15 cores), started at 10:46:04. The run took until 16:56 for its checks, far later than release run 12's pace (the slice's global route alone took 11 min 32 s against about 4 minutes, now with three corners, and the machine ran other work beside it: a slice build of commit 6bf93df until 10:39, two top builds to their clock tree until 11:45, and CI from 14:53).
 
 Slice
 -----
@@ -110,8 +110,10 @@ Verdicts (16:48)
 
 - ``otoro_cgra-base``: **SIGNOFF OPEN**, 28 checks passed; open: ``drc`` alone, the tool's pending row M4.W.3 (3,825 markers, over the slices' SRAMs as before). Clock-pin slew 41.5 ps at TT, port-register offset 39.1 ps (bar 53.3), power 358.9 mW. Not signed off.
 - ``otoro_cgra-narrow``: **SIGNOFF OPEN**, 28 checks passed; open: ``drc`` alone, M4.W.3 (4,105 markers). Clock-pin slew 35.4 ps, port-register offset 33.5 ps, power 359.0 mW. Not signed off.
-- LVS, IR, routing, gate-level simulation, mutants and the rest pass in both. Of the project's checks in ``make signoff``, flat timing passed in both modes at SS and FF on the base top and in func at SS on the narrowed one, and the layout comparison read COMPARE PASS, when this was written; the rest (scan shift, four-state, targets, DRC windows) and ``build/fingerprints.txt`` were still to come, so this rebuild is not yet shown to pass every project check.
+- LVS, IR, routing, gate-level simulation, mutants and the rest pass in both. Of the project's checks in ``make signoff``, flat timing passed in both modes at SS and FF on the base top and in func at SS on the narrowed one, and the layout comparison read COMPARE PASS, at 16:48; the rest followed (below).
 
 So the first rebuild of a3147f4 meets point 4 at sign-off: SIGNOFF PASS at the slice and OPEN on the tool's row alone at both tops. Both clock-pin slews (41.5 and 35.4 ps) are within the 53.5 ps guard, and both port-register offsets (39.1 and 33.5 ps) are within the 44.3 ps guard, in this build.
 
-By 16:56 the project's checks had also read: targets 6 of 6 passed; DRC windows 4,650 (base) and 4,874 (narrowed) marker edges of M4.W.5 and M4.W.3, 0 failed; flat timing PASS in both modes at SS and FF on both revisions (8 of 8); layout comparison COMPARE PASS (16 passed); scan shift of all 20 chains passed at least on the base top (the log was not read further for the narrowed revision and the four-state run). ``signoff-verdicts`` failed as it must on the two OPEN verdicts, and ``make fingerprints`` was running.
+By 16:56 the project's checks had also read: targets 6 of 6 passed; DRC windows 4,650 (base) and 4,874 (narrowed) marker edges of M4.W.5 and M4.W.3, 0 failed; flat timing PASS in both modes at SS and FF on both revisions (8 of 8); layout comparison COMPARE PASS (16 passed). ``signoff-verdicts`` failed as it must on the two OPEN verdicts, and ``make fingerprints`` was running when the machine's session ended, so ``make signoff`` wrote no exit line.
+
+The log, read in full afterwards, also holds: scan shift PASS at all three levels (the slice's 2 chains; all 20 chains in the base top and in the narrowed top, ``SCAN SHIFT PASS: 20 chains``), and ``FOURSTATE PASS (yosys front end)``. So every project check of ``make signoff`` passed in rebuild 2. ``checks/fingerprints.py`` was then run on rebuild 2's build folder by itself (28 s; 190 files, 365 lines), and its file is compared with rebuild 3's in record "Rebuild 3".

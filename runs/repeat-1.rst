@@ -80,4 +80,49 @@ Commit a3147f4's top was built twice to its clock tree with the slice views of t
      - ``2dda006a8263e7a4``
      - ``232b4d5556a40599``
 
-The netlists differ only in Yosys's ``src`` attributes, which name the RTL files by their path (``../../../work/main/rtl/...`` against ``../../../var/cache/repro-b-clone/rtl/...``); the floorplans and placements built from them are identical. The clock tree stage then differs, from identical placed databases, inputs and thread counts, at equal file size. So the top's clock tree stage (the trunk, the clock regions' balancing, the tree builder and the post-tree repair, ``flow/otoro_cgra/cts.tcl`` and ``post_cts.tcl``) does not repeat from run to run, which accounts for release runs 11 and 12 giving different tops from the same slice. Which command in that stage parts the two has not been found yet: the next step is to write the database after each of its steps in two runs and compare them.
+The netlists differ only in Yosys's ``src`` attributes, which name the RTL files by their path (``../../../work/main/rtl/...`` against ``../../../var/cache/repro-b-clone/rtl/...``); the floorplans and placements built from them are identical. The clock tree stage then differs, from identical placed databases, inputs and thread counts, at equal file size. So the top's clock tree stage (the trunk, the clock regions' balancing, the tree builder and the post-tree repair, ``flow/otoro_cgra/cts.tcl`` and ``post_cts.tcl``) does not repeat from run to run, which accounts for release runs 11 and 12 giving different tops from the same slice. Which command in that stage parts the two is found below.
+
+The top's clock tree stage, step by step
+----------------------------------------
+
+Two runs of the top's clock tree stage (ORFS target ``do-4_1_cts``) started at 17:17 side by side on this machine, each from a copy of rebuild 2's placed base top (``3_place.odb`` ``99e43f620058``, with its ``3_place.sdc``), with rebuild 2's command line, slice views (``abstract/final``) and thread count (7). Each ran the stage's own scripts through a probe, kept out of the repository, that renames seven commands (``repair_design``, ``detailed_placement``, ``clock_tree_synthesis``, ``repair_clock_nets``, ``repair_timing``, ``repair_clock_inverters``, ``optimize_mirroring``) and ``estimate_parasitics`` into wrappers that write the database (``odb::write_db``) after the first seven and before the last, and at the start and end of the pre- and post-tree scripts. Each run wrote 101 databases and ended at 17:32 (935 and 950 s).
+
+The first 98 databases, numbers 000 to 097, are byte-identical between the two runs: the scan stitching and its repair, the trunk's detachment, the regions' split, the tree builder, the long-wire cuts, the trunk, the balancing, the three rounds of early-leaf buffers, the long-net repeaters, setup repair and both hold repairs, and the detailed placement after them (``097_after_detailed_placement`` ``52eab4808b68``). Database 098, written after ``optimize_mirroring`` (``flow/otoro_cgra/post_cts.tcl``, section "TIMING REPAIR"), is the first that differs (``2351b294b548`` and ``c96806360798``), and so does everything after it. The logs say the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mirrored instances
+     - HPWL before
+     - HPWL after
+   * - probe run a
+     - 7,978
+     - 272,644.5 um
+     - 270,330.5 um
+   * - probe run b
+     - 7,979
+     - 272,644.5 um
+     - 270,332.0 um
+   * - rebuild 2's own stage (base)
+     - 7,978
+     - 272,644.5 um
+     - 270,331.3 um
+
+``optimize_mirroring`` mirrors cells about their vertical axis where that does not lengthen their nets. In the tool's public source (OpenROAD, ``src/dpl/src/OptMirror.cpp``, ``OptimizeMirroring::run``), the nets' boxes are kept in an ``std::unordered_map`` keyed by the nets' ``dbNet`` pointers; they are copied into a list in that map's iteration order and sorted by their half-perimeter with a sort that is not stable, so nets of equal length stay in the map's order, and the cells are then tried one after another, each accepted mirror changing the boxes that later cells are judged by. The order of an unordered map of pointers follows the objects' addresses in memory. From an identical database, two runs that reached different addresses try the cells in different orders.
+
+The same database 097 was then given to ``optimize_mirroring`` alone, in fresh sessions (``read_db``, ``optimize_mirroring``, ``write_db``; 7 threads): three runs as usual and three with address-space randomisation off (``setarch -R``). All six wrote the same database (``e7f32f5d222a``, 7,978 mirrored, HPWL after 270,330.5 um). A session that has only read the database allocates its nets in one order and repeats; a session that has built and repaired the clock trees first does not, here. Why the tree-building session's addresses vary was not traced further; the command whose result depends on them is ``optimize_mirroring``, in the tool.
+
+The top's global route, twice
+-----------------------------
+
+The step after it, the top's global route with its repair on global-route parasitics (``flow/otoro_cgra/global_route.tcl``, ORFS target ``run`` with rebuild 2's command line, 7 threads), was then run twice from rebuild 2's ``4_cts.odb`` of the base top, 17:37 to 17:57 side by side, with the same probe (``global_route`` and the repair commands wrapped; 16 databases each). All 16 are byte-identical between the two runs, and the stage's result equals rebuild 2's own ``5_1_grt.odb`` (``bbc549327fc528fa``), built five hours earlier in another folder under another load. So from an identical clock tree the top's global route and its three-corner repair repeat; up to this stage the tops part at ``optimize_mirroring`` alone.
+
+The slice's global route, four times
+------------------------------------
+
+Rebuild 3 (record "Rebuild 3") built the slice of a3147f4 byte for byte as rebuild 2 did through the clock tree (``4_cts.odb`` ``e0f065eeb7ebf359`` in both), and then wrote another global-route database (``5_1_grt.odb`` ``e83e13f4fa76a104`` against rebuild 2's ``6189ea94cd753a20``, 24 bytes longer). Three more runs of that step (ORFS target ``do-5_1_grt``, rebuild 2's command line, 8 threads, at the lowest scheduling priority beside rebuild 3, 18:05 to 18:20) started from rebuild 2's ``4_cts.odb``: two with rebuild 2's ``4_cts.sdc`` and one with rebuild 3's, which lists two pairs of SRAM derates in another order (below). All three wrote ``e83e13f4fa76a104``, as rebuild 3 did. So four runs today agree, and the SDC's order changes nothing; rebuild 2's own run, under a load average of 16 to 23 with CI beside it (its pin access took 174 s against 155 s), is the odd one.
+
+The two databases were read back and compared object by object (a script kept out of the repository, under ``openroad -python``): every instance's name, master, location, orientation and status, every net's pins, every net's route guides in their stored order, object ids, properties, and every instance and port pin's preferred access points are the same. The first differing byte (offset 16,304,999) lies in a stored list of ids that holds 29 entries in rebuild 2's file and 30 in the others, in the pin access data that the router's multi-threaded pin access writes. Nothing that the global route's repair reads differs: its log is the same as rebuild 2's line for line but for run times. Whether the routed slices then differ is for the detailed routing of rebuild 3 to show (record "Rebuild 3").
+
+The SDC files that the flow writes (``write_sdc``) also differ between builds: the two derate pairs of the SRAM masters ``fakeram7_64x256`` and ``fakeregfile_128x64`` come out in one order or the other (1,484 to 1,495 of 148,691 bytes), in both builds of a3147f4 and in the build of 6bf93df above. The constraints are the same either way, as the third run shows.
