@@ -494,6 +494,14 @@ Repeatability
 
 Every flow step runs at a fixed thread count (slice 8, each top revision 7, views 1), and ``make signoff`` ends by writing ``build/fingerprints.txt`` (``checks/fingerprints.py``, also ``make fingerprints``): the tools' binaries, the processor, the SHA-256 of every stage's results and the logs' key lines (global placement's last iteration, detailed placement's HPWL, routed vias, inserted buffers, the ECO rounds' swaps). Two builds are compared with ``diff`` on those files; the first stage whose line differs is where they part. What has been shown so far is in record "Repeatability 1".
 
+What repeats and what does not, as found there and in records "Rebuild 2" and "Rebuild 3":
+
+- The slice repeats as a layout: two processors (Intel and AMD), clones at other paths and two sessions gave the same synthesis, placement and clock tree databases byte for byte, and the same routed layout (the same cell digest of its GDS), netlist, SPEF and views. Its databases from the global route on may still differ in a list of ids of the router's pin access data, which nothing later reads.
+- The top does not repeat from the clock tree stage on. Its synthesis (but for Yosys's ``src`` attributes, which hold the clone's path), floorplan and placement repeat byte for byte; in the clock tree stage every step repeats up to ``optimize_mirroring`` (``flow/otoro_cgra/post_cts.tcl``), which tries the cells in an order that follows the nets' addresses in memory (the tool's ``std::unordered_map`` of ``dbNet`` pointers, sorted by a sort that is not stable). Run in a fresh session on a read database, it repeats; at the end of the tree-building session, it did not in four runs out of four. The top's global route, from one tree, repeated in three runs. The tops' figures therefore move between builds by the spreads of "Guard bands", which the guards cover.
+- Files that hold their write date or an unordered write differ even where the design is the same: GDS (the library header's date), SPEF (``*DATE``) and the SDC files that the flow writes (two pairs of SRAM derates in either order). Builds are compared by ``build/fingerprints.txt`` on the databases and by ``checks/compare.py``'s cell digest on GDS.
+
+The project does not work round the tool's mirroring order. Moving ``optimize_mirroring`` into a session of its own, after the clock tree stage, would make the top's tree repeat as far as the probes show, but it changes the tops, and release 1.4 is the commit that was rebuilt twice; it is an open item.
+
 RTL freeze
 ----------
 

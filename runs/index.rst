@@ -547,12 +547,22 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - not given
      - "Rebuild 1"
    * - rebuild 2 (a3147f4)
-     - slice
-     - GDS from a clean clone, ECO round (setup margin 8 ps); sign-off PASS; tops still building when recorded
-     - +6.7 (sign-off, SS)
+     - slice and tops
+     - GDS from a clean clone, ECO round (setup margin 8 ps); slice PASS; both tops OPEN on the tool's M4.W.3 alone; every project check passes
+     - +6.7, +14.5 and +8.0 (sign-off, SS)
      - 0.0
-     - +8.3 ps
-     - not recorded
-     - not recorded
-     - not recorded
+     - +8.3, +7.1 and +8.2 ps at FF
+     - 0, without ``-allow_congestion``
+     - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
+     - slice 53.087%
      - "Rebuild 2"
+   * - clock tree and global route probes (rebuild 2's databases)
+     - top and slice
+     - the top's clock tree stage twice with a database after each step; the top's and the slice's global route from identical trees
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - "Repeatability 1"

@@ -57,8 +57,8 @@ Closed:
 - the project's own checks: floorplan and pin comparison, layout comparison, four-state simulation, scan shift simulation, flat timing, utilization, channels, SLVT share, IR drop added per rail, size against the estimate, die areas
 
 Open (each sign-off item in `signoff/pending` with its figure, or in the record "Release run 12"):
-- rebuilding release 1.3 on a second machine failed the narrowed top (record "Rebuild 1": 21 pins over the 320 ps slew limit at FF on the output shift amount's net, and margins inside the spread between builds). Commit a3147f4 gives each output lane its own copy of the shift amount (RTL, `otoro_control`), makes each level's last electrical repair read SS, TT and FF with 20% capacitance margin, repairs slice setup to 8 ps, and sets guard bands (`doc/plan.rst`, "Guard bands"; the clock-pin slew and port-register offset guards have no repair target in the flow and are not shown to be met). Its first clean rebuild (record "Rebuild 2") gives SIGNOFF PASS at the slice (setup +6.7 ps, hold +8.3 ps) and SIGNOFF OPEN on the tool's row alone at both tops (setup +14.5 / +8.0 ps, hold +7.1 / +8.2 ps, narrowed worst slew at FF 242.4 ps); its project checks had not all finished when it was recorded. Release 1.4 needs a second rebuild of a3147f4 in another session, and both with every project check passing
-- repeatability (record "Repeatability 1", plan "Repeatability"): the slice repeats bit for bit on two different processors (Intel and AMD) and from clones at other paths, so release run 12's different slice is not the processor's arithmetic; its tools' binaries were not recorded and the cause is not found. The top's clock tree stage gives different databases from identical placed inputs on one machine, which explains the tops' differences between release runs 11 and 12; the command inside that stage is not found yet. `make signoff` now ends with `build/fingerprints.txt` for comparing builds
+- rebuilding release 1.3 on a second machine failed the narrowed top (record "Rebuild 1": 21 pins over the 320 ps slew limit at FF on the output shift amount's net, and margins inside the spread between builds). Commit a3147f4 gives each output lane its own copy of the shift amount (RTL, `otoro_control`), makes each level's last electrical repair read SS, TT and FF with 20% capacitance margin, repairs slice setup to 8 ps, and sets guard bands (`doc/plan.rst`, "Guard bands"; the clock-pin slew and port-register offset guards have no repair target in the flow). Its first clean rebuild (record "Rebuild 2") gives SIGNOFF PASS at the slice (setup +6.7 ps, hold +8.3 ps) and SIGNOFF OPEN on the tool's row alone at both tops (setup +14.5 / +8.0 ps, hold +7.1 / +8.2 ps, narrowed worst slew at FF 242.4 ps), with every project check passing. The second, in a later session (record "Rebuild 3"), gives the same slice (SIGNOFF PASS with the same figures, and PASS at `--release`); its tops were still routing when this was written. Release 1.4 is to be tagged from it
+- repeatability (record "Repeatability 1", plan "Repeatability"): the slice repeats as a layout on two processors (Intel and AMD), from clones at other paths and in two sessions. The tops do not: in their clock tree stage, every step repeats byte for byte up to `optimize_mirroring`, whose order of trying cells follows the nets' addresses in memory in the tool, and which gave four different trees in four runs from one placed top; the top's global route repeats from one tree. Release run 12's different slice is not explained (its tools' binaries were not recorded). The flow does not work round the mirroring order: moving it into a session of its own would change the tops after the rebuilt commit. `make signoff` ends with `build/fingerprints.txt` for comparing builds
 - the tops are not signed off. Both carry the deck's rule M4.W.3 (3,860 markers base, 4,199 narrowed in release run 12), all inside the slices over their SRAMs, on the slice's SRAM grid via pads that sit on the SRAMs' supply bars; the SRAMs have no layout, the slice's own sign-off draws them as their pins and passes, the top's draws nothing there. Listed in `signoff/pending` as the tool's (reason 'tool:'), tried again with sign-off 1.6d in release runs 10, 11 and 12 with the same result; the project's own check `checks/drc_window_markers.py` (`make check-drc-windows`) stands in and finds every such marker over an SRAM. At `--release` no pending row stands, so both tops fail there on this rule alone
 - `make signoff` exits 2 in release run 12, because `signoff-verdicts` requires SIGNOFF PASS and both tops read OPEN on that row
 - the views still see the slice's clock pin as one lumped capacitance, which leaves the rows between the top and a slice 3 to 4.7 ps on the kind side at SS (setup into the slices, hold out of them), within the check's 5 ps; the narrowed top's result bus hold (4.7 ps) is the closest
