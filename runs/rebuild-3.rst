@@ -53,3 +53,41 @@ The slice was built from 17:11 to 18:35 and signed off from 18:35 to 19:05 (``--
      - ``a1dbdb59fa337f01``
 
 Every stage's database equals rebuild 2's through the clock tree (``synth.v`` ``49075cf7a77d31a4``, ``placed.odb``, ``cts.odb`` ``e0f065eeb7ebf359``). The global-route database differs in a list of ids in the pin access data and in nothing that the flow reads (record "Repeatability 1", "The slice's global route, four times"); detailed routing then logged the same violations, wire length and vias at every iteration as rebuild 2's, and the routed slices are the same layout: the same cell digest of the GDS, the same netlist (``final.v``), the same SPEF but for its ``*DATE`` line, and byte-identical slice views at SS, TT and FF (``abstract/final/otoro_slice_*.lib``). So the tops of both rebuilds were built on the same slice.
+
+At ``--release`` (``signoff run signoff/otoro_slice.toml --release -j 2``, into its own folder, 20:10 to 21:03 beside the tops' routing): **SIGNOFF PASS**, 29 passed.
+
+Tops
+----
+
+Both revisions' synthesis differs from rebuild 2's only in the clone's path in Yosys's ``src`` attributes; their floorplans and placements are byte-identical to rebuild 2's (base ``3_place.odb`` ``99e43f620058f617``, narrowed ``106578d9a80cb7a9``). The clock tree stage then gave other trees, as record "Repeatability 1" found it would, with one cell more mirrored in each revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - base, rebuild 2
+     - base, rebuild 3
+     - narrowed, rebuild 2
+     - narrowed, rebuild 3
+   * - ``optimize_mirroring`` in the clock tree stage
+     - 7,978 cells
+     - 7,979 cells
+     - 7,905 cells
+     - 7,906 cells
+   * - global route, before repair (setup / hold)
+     - -70.5 / +7.9 ps
+     - -70.6 / +7.9 ps
+     - -56.3 / +7.0 ps
+     - -56.3 / +7.0 ps
+   * - hold buffers at global route
+     - 261
+     - 260
+     - 469
+     - 468
+   * - after the repair (setup / hold)
+     - -48.0 / +5.6 ps
+     - -48.0 / +5.6 ps
+     - -8.3 / +9.6 ps
+     - -8.2 / +9.6 ps
+
+Detailed routing of both tops began at 19:28 and 19:43, with each run's seven threads sharing the machine's 15 cores and the slice's ``--release`` run; its first iteration took 34 minutes in each.
