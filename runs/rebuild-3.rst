@@ -91,3 +91,74 @@ Both revisions' synthesis differs from rebuild 2's only in the clone's path in Y
      - -8.2 / +9.6 ps
 
 Detailed routing of both tops began at 19:28 and 19:43, with each run's seven threads sharing the machine's 15 cores and the slice's ``--release`` run; its first iteration took 34 minutes in each.
+
+Routed, both tops read 0 router violations. Before the ECO round the flow's extraction read setup / hold +8.2 / +3.1 ps on the base top (rebuild 2: +14.5 / +3.2 ps), and the round swapped 14 cells slower for hold (rebuild 2: 14), ending at +8.2 / +7.1 ps. The narrowed top read -17.2 / +3.9 ps (rebuild 2: -11.7 / +4.0 ps); the round swapped 7 cells slower and 98 faster and ended at +8.1 / +9.2 ps.
+
+Sign-off of both revisions (``--record``, 7 threads each, about 21:55 to 23:00): ``slack`` 36 of 36, ``electrical`` 13 of 13, ``clocks`` 16 of 16, LVS, IR, routing, gate-level simulation, mutants and the rest pass in both. Figures from sign-off's reports (functional mode), against rebuild 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, rebuild 2
+     - base, rebuild 3
+     - narrowed, rebuild 2
+     - narrowed, rebuild 3
+   * - setup at SS
+     - +14.5 ps
+     - +8.2 ps (``u_control/run_mode[1]`` to ``u_round_saturate/g_lane[7].round_up``)
+     - +8.0 ps
+     - +8.1 ps (``u_control/run_mode[0]`` to ``g_lane[1].floor_value[4]``)
+   * - hold at FF
+     - +7.1 ps
+     - +7.1 ps (``u_load_bus/data_stage[0][0]`` to ``[0][64]``)
+     - +8.2 ps
+     - +9.2 ps (``u_load_bus/data_stage[0][62]`` to ``[0][126]``)
+   * - worst slew at SS / TT / FF (limit 320 ps)
+     - 222.9 / 205.4 / 204.8 ps
+     - 230.0 / 211.8 / 211.3 ps (``u_axil_regs``, ``u_output_fifo``)
+     - 253.2 / 245.8 / 242.4 ps
+     - 240.5 / 235.6 / 234.4 ps (``u_control/wire7319/A``)
+   * - worst capacitance at SS / TT / FF (limit 23.04 fF)
+     - 11.72 / 12.43 / 13.52 fF
+     - 11.95 / 12.66 / 13.76 fF (``u_round_saturate/_6565_/Y``)
+     - 11.41 / 12.12 / 13.21 fF
+     - 11.40 / 12.11 / 13.20 fF (the same pin)
+   * - clock-pin slew at TT (limit 60 ps)
+     - 41.5 ps
+     - 41.8 ps
+     - 35.4 ps
+     - 34.1 ps
+   * - port-register offset at SS (bar 53.3 ps)
+     - 39.1 ps
+     - 38.5 ps
+     - 33.5 ps
+     - 33.2 ps
+   * - M4.W.3 markers (the tool's pending row)
+     - 3,825
+     - 3,825
+     - 4,105
+     - 3,969
+   * - power
+     - 358.9 mW
+     - 358.9 mW
+     - 359.0 mW
+     - 359.0 mW
+   * - placed cells; routed vias
+     - 26,100; 290,195
+     - 26,098; 289,991
+     - 26,132; 289,167
+     - 26,131; 289,792
+
+Verdicts (23:00)
+----------------
+
+- ``otoro_slice``: **SIGNOFF PASS** (28 passed), and PASS at ``--release`` (29 passed).
+- ``otoro_cgra-base``: **SIGNOFF OPEN**, 28 passed; open: ``drc`` alone, the tool's pending row M4.W.3 (3,825 markers). Not signed off.
+- ``otoro_cgra-narrow``: **SIGNOFF OPEN**, 28 passed; open: ``drc`` alone, M4.W.3 (3,969 markers). Not signed off.
+
+So the second rebuild of a3147f4 meets the sign-off bar of point 4 as the first did: SIGNOFF PASS at the slice and OPEN on the tool's row alone at both tops.
+
+Between the two rebuilds the slice's figures did not move at all. The tops' largest moves are the base top's setup (6.3 ps, from +14.5 to +8.2 ps, on the same kind of path, from the mode register into the rounding lanes), the narrowed top's worst slew (12.7 ps at SS), its hold (1.0 ps) and clock-pin slew (1.3 ps), the base top's capacitance (0.24 fF, 1% of the limit) and port-register offset (0.6 ps). The guard bands are checked against these in the plan ("Guard bands").
+
+Against release run 12 (ef6721c, before the per-lane shift copies and the three-corner repair), the tops' setup moved from +12.6 / +8.2 ps to +8.2 / +8.1 ps, hold from +8.7 / +3.1 ps to +7.1 / +9.2 ps, and the narrowed top's worst slew at SS from 251.2 ps to 240.5 ps; the slice's setup from +1.6 to +6.7 ps.
