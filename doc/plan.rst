@@ -453,39 +453,48 @@ Take the input handshake of iteration *j* at edge *t*, the edge that ends step *
 Guard bands
 -----------
 
-A figure that sign-off judges moves between two builds of the same commit: the release 1.3 flow (commit ef6721c, release run 12) and the same flow inputs built on a second machine of the same kind (commit 6bf93df, record "Rebuild 1") gave the differences below. Each level is given a guard at least as large as the largest difference seen at any level, and the flow's repair targets are set to leave it. The guards are derived from one pair of builds; the two rebuilds of the release 1.4 commit add two more pairs, and a guard grows wherever they show a larger difference.
+A figure that sign-off judges moves between two builds of the same commit. Two pairs of builds have been measured: the release 1.3 flow (commit ef6721c, release run 12) against the same flow inputs built on a second machine (commit 6bf93df, record "Rebuild 1"), and the two clean rebuilds of the release 1.4 commit a3147f4 in two sessions (records "Rebuild 2" and "Rebuild 3"). Each level is given a guard at least as large as the largest difference seen at any level in either pair, and the flow's repair targets are set to leave it. A figure under its guard is listed with it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure (sign-off's corner)
-     - largest difference seen between the two builds
+     - largest difference, first pair
+     - largest difference, rebuilds 2 and 3
      - guard at slice and top
-     - how the flow leaves it
+     - how the flow leaves it, and the release 1.4 figures (rebuild 3)
    * - setup slack (SS)
      - 3.6 ps (base top, +12.6 and +9.0 ps); slice 0.7 ps
-     - 4 ps
-     - the threshold-voltage ECO round on the routed database repairs setup to 8 ps on the flow's extraction at both levels (the slice's was 3 ps up to release 1.3)
+     - 6.3 ps (base top, +14.5 and +8.2 ps); narrowed 0.1 ps; slice 0
+     - 7 ps (4 ps up to rebuild 3)
+     - the threshold-voltage ECO round on the routed database repairs setup to 8 ps on the flow's extraction at both levels. Rebuild 3: base +8.2, narrowed +8.1 ps; the slice's **+6.7 ps is 0.3 ps under the guard** (the slice itself did not move between the two rebuilds)
    * - hold slack (FF)
      - 2.1 ps (narrowed top, +3.1 and +1.0 ps); slice 0.8 ps
+     - 1.0 ps (narrowed top, +8.2 and +9.2 ps); slice 0
      - 2.5 ps
-     - hold repair on the global routes to 14 ps (40 ps more at the slices' inputs), and the ECO round to 8 ps
+     - hold repair on the global routes to 14 ps (40 ps more at the slices' inputs), and the ECO round to 8 ps. Rebuild 3: slice +8.3, base +7.1, narrowed +9.2 ps
    * - signal slew (SS, TT, FF; limit 320 ps)
      - 62.4 ps (narrowed top's worst at SS, 251.2 and 313.6 ps)
+     - 12.7 ps (narrowed top at SS, 253.2 and 240.5 ps); slice 0
      - 64 ps (20%)
-     - ``repair_design`` keeps 20% under the limit at placement and on the slice's global routes, and 30% at the top's clock tree and global routes; the global-route repair, the last at each level, reads SS, TT and FF
-   * - capacitance (SS, TT, FF)
+     - ``repair_design`` keeps 20% under the limit at placement and on the slice's global routes, and 30% at the top's clock tree and global routes; the global-route repair, the last at each level, reads SS, TT and FF. Rebuild 3's worst: slice 245.5, base 230.0, narrowed 240.5 ps (all at SS), all at least 74 ps under the limit
+   * - capacitance (SS, TT, FF; limit 23.04 fF at the worst pins)
      - not recorded by either build
-     - 20% of each pin's limit, until the rebuilds give a figure
-     - ``repair_design`` keeps 20% under the limit at every repair (``CAP_MARGIN``)
+     - 0.24 fF (base top, 13.52 and 13.76 fF at FF, 1% of the limit); slice 0
+     - 20% of each pin's limit
+     - ``repair_design`` keeps 20% under the limit at every repair (``CAP_MARGIN``). Rebuild 3's worst: slice 9.69, base 13.76, narrowed 13.20 fF (at FF), at most 60% of the limit
    * - clock-pin slew (TT; limit 60 ps)
      - 6.2 ps (narrowed top, 48.9 and 55.1 ps)
+     - 1.3 ps (narrowed top, 35.4 and 34.1 ps); slice 0
      - 6.5 ps, so 53.5 ps
-     - none: the top's trunk and the tree builder have no slew target. Release run 12 met it (48.9 ps at most), the rebuild did not (55.1 ps). Listed as a guard that the design can't yet be shown to meet
-   * - port-register offset (bar 53.3 ps)
+     - none: the top's trunk and the tree builder have no slew target. Rebuild 3: slice 47.95, base 41.8, narrowed 34.1 ps, all inside the guard, as in rebuild 2; the first pair's rebuild (55.1 ps) was not. Without a flow target, the guard is met by these builds, not held by the flow
+   * - port-register offset (worst corner; bar 53.3 ps)
      - 8.9 ps (base top, 44.9 and 36.0 ps)
+     - 0.6 ps (base top, 39.1 and 38.5 ps); slice 0
      - 9 ps, so 44.3 ps
-     - none in the flow: the offset follows the top's tree. Release run 12's base top (44.9 ps) was over it and the rebuild's narrowed top (44.0 ps) under it. Listed as a guard that the design does not meet
+     - none in the flow: the offset follows the top's tree. Rebuild 3: slice 29.3 (FF), base 38.5, narrowed 33.2 ps (SS), all inside the guard, as in rebuild 2; release run 12's base top (44.9 ps) was not. Met by these builds, not held by the flow
+
+The second pair moved less than the first at every figure but setup. In the second pair the slice did not move at all, since it repeats as a layout ("Repeatability"), and every move is the tops', from their clock tree stage on. The setup guard grew from 4 to 7 ps with the second pair; the slice's ECO round was not set again to leave it, because release 1.4 is the commit that was rebuilt, and the slice's +6.7 ps under the 7 ps guard is an open item. Raising the release build's ``RELEASE_ECO_MARGIN`` (the slice's ECO setup margin in ``make signoff``) from 8 ps is the flow's way to leave it.
 
 The tops' worst setup path and the narrowed top's worst slew in the rebuild lay on one net, the output shift amount fanned out to every lane's shifter (about 99 loads behind one buffer). The RTL now keeps one copy of ``run_out_shift`` for each lane (``otoro_control``), so that each lane's stages are driven from a register placed with them.
 

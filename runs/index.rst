@@ -566,3 +566,13 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - not run
      - unchanged
      - "Repeatability 1"
+   * - rebuild 3 (a3147f4, release 1.4)
+     - slice and tops
+     - GDS from a clean clone in a later session, ECO round; slice PASS (and at ``--release``), the same layout as rebuild 2's; both tops OPEN on the tool's M4.W.3 alone; every project check passes
+     - +6.7, +8.2 and +8.1 (sign-off, SS)
+     - 0.0
+     - +8.3, +7.1 and +9.2 ps at FF
+     - 0, without ``-allow_congestion``
+     - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
+     - slice 53.087%
+     - "Rebuild 3"

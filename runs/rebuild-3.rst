@@ -162,3 +162,12 @@ So the second rebuild of a3147f4 meets the sign-off bar of point 4 as the first 
 Between the two rebuilds the slice's figures did not move at all. The tops' largest moves are the base top's setup (6.3 ps, from +14.5 to +8.2 ps, on the same kind of path, from the mode register into the rounding lanes), the narrowed top's worst slew (12.7 ps at SS), its hold (1.0 ps) and clock-pin slew (1.3 ps), the base top's capacitance (0.24 fF, 1% of the limit) and port-register offset (0.6 ps). The guard bands are checked against these in the plan ("Guard bands").
 
 Against release run 12 (ef6721c, before the per-lane shift copies and the three-corner repair), the tops' setup moved from +12.6 / +8.2 ps to +8.2 / +8.1 ps, hold from +8.7 / +3.1 ps to +7.1 / +9.2 ps, and the narrowed top's worst slew at SS from 251.2 ps to 240.5 ps; the slice's setup from +1.6 to +6.7 ps.
+
+Project checks and the end of the run
+-------------------------------------
+
+Read from the run's log: scan shift PASS at all three levels (the slice's 2 chains, all 20 chains in each revision of the top); ``FOURSTATE PASS``; layout comparison COMPARE PASS (16 passed); flat timing PASS in all eight runs (both revisions, both modes, SS and FF: base setup +8.1 ps and hold +7.1 ps, narrowed +8.1 and +8.6 ps; neighbouring slice clock pins at most 6.9 ps and 5.5 ps apart at SS); targets 6 of 6 (slice utilization 53.087%, SLVT share 0.71% and 2.15%, IR sums 1.732% VDD and 1.266% VSS, 208,863 placed cells, die areas); DRC windows 4,654 (base) and 4,724 (narrowed) marker edges of M4.W.5 and M4.W.3, 0 failed. ``signoff-verdicts`` failed as it must on the two OPEN verdicts, ``make fingerprints`` wrote ``build/fingerprints.txt`` (190 files, 363 lines), and ``make signoff`` ended at 23:08:22 with exit status 2, after 5 h 57 min.
+
+So both rebuilds of a3147f4, in two sessions, pass every project check, with SIGNOFF PASS at the slice and OPEN on the tool's row alone at both tops.
+
+``diff`` of the two rebuilds' ``build/fingerprints.txt`` (rebuild 2's written by ``checks/fingerprints.py`` after its run): the tool binaries and the processor lines are the same. The slice's lines differ only at the SDC files (derate order), at the global-route database and every later database (the pin access id list), and at the GDS and SPEF files (their dates); its netlists are the same. The tops' lines differ from ``synth.v`` (the clone's path in ``src`` attributes) and from ``4_cts.odb`` on, and are the same for ``2_floorplan.odb`` and ``3_place.odb`` in both revisions.
