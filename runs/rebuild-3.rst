@@ -171,3 +171,8 @@ Read from the run's log: scan shift PASS at all three levels (the slice's 2 chai
 So both rebuilds of a3147f4, in two sessions, pass every project check, with SIGNOFF PASS at the slice and OPEN on the tool's row alone at both tops.
 
 ``diff`` of the two rebuilds' ``build/fingerprints.txt`` (rebuild 2's written by ``checks/fingerprints.py`` after its run): the tool binaries and the processor lines are the same. The slice's lines differ only at the SDC files (derate order), at the global-route database and every later database (the pin access id list), and at the GDS and SPEF files (their dates); its netlists are the same. The tops' lines differ from ``synth.v`` (the clone's path in ``src`` attributes) and from ``4_cts.odb`` on, and are the same for ``2_floorplan.odb`` and ``3_place.odb`` in both revisions.
+
+Hand-off and layout comparison
+------------------------------
+
+In the same clone, on rebuild 3's databases, after ``make signoff``: ``make handoff HANDOFF_RUN="Rebuild 3" -j3`` (23:19 to 23:30, beside CI) wrote 38 files of 701.1 MB with their SHA-256 in the manifest, which names rebuild 3 and commit a3147f4 and marks the clone dirty with one tracked file changed, ``runs/signoff.csv``, written by sign-off's ``--record``. ``make compare`` then read COMPARE PASS again (23:32). The hand-off's clock table gives the mean register arrival of ``clk`` at SS as 520.05 ps in the base top (registers from 473.07 to 565.95 ps) and 470.80 ps in the narrowed top, and of ``axil_clk`` 553.27 and 531.78 ps. The hand-off stays in the build folder and is not committed; ``make handoff`` after ``make signoff`` builds it again.
