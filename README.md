@@ -53,7 +53,7 @@ Closed:
 - the slice views against flat timing (records "Slice views at the port" and "Slice views: clock slew and output load"): `make check-correlation` passes at SS and FF on release run 12
 - the top's hand-off views at the pins (record "Top views at the port")
 - slew repaired again after the top's incremental global route (commit eba8cd6): release runs 11 and 12 left the base top's global route at -10.9 and -10.7 ps, where release run 10's read -74.5 ps
-- hand-off views of both revisions and of the slice (`make handoff`, with a manifest) and the layout comparison on release run 12's databases, in the clone that built them
+- hand-off views of both revisions and of the slice (`make handoff`, with a manifest) and the layout comparison on rebuild 3's databases (release 1.4) and on release run 12's, each in the clone that built them
 - the crash of OpenSTA's `report_lib_cell` on the views, traced to the clock tree path groups that `write_timing_model` writes (record "Release run 12"); the views read and time
 - the electrical finding of record "Rebuild 1": per-lane copies of the output shift amount, and the last electrical repair of each level at SS, TT and FF with 20% slew and capacitance margins; every record since gives the worst slew and capacitance at each corner
 - guard bands for setup, hold, slew, capacitance, clock-pin slew and port-register offset from two pairs of builds (`doc/plan.rst`, "Guard bands")
@@ -68,6 +68,7 @@ Open (each sign-off item in `signoff/pending` with its figure, or in the records
 - `make signoff` exits 2 in both rebuilds, because `signoff-verdicts` requires SIGNOFF PASS and both tops read OPEN on that row
 - the views still see the slice's clock pin as one lumped capacitance, which leaves the rows between the top and a slice 3 to 4.7 ps on the kind side at SS (setup into the slices, hold out of them), within the check's 5 ps; the narrowed top's result bus hold (4.7 ps) is the closest
 - the top's hand-off views time `clk` and `axil_clk` from an ideal edge with no slew at the pins; since commit a274c9a the hand-off gives each clock's mean register arrival at 20 to 80 ps of slew for integration to add (base top at SS: `clk` 9.2 ps and `axil_clk` 16.0 ps later at 60 ps; `doc/integration.rst`, "Clocks"), and the views themselves stay single-slew
+- the integration notes (`doc/integration.rst`) still give release run 12's figures (IR, power, clock arrivals); release 1.4's hand-off clock table is in record "Rebuild 3" (base `clk` mean arrival 520.05 ps at SS)
 - the hold-buffer round (`make top-eco-hold`) is left out of `make signoff`; its last trial, on release run 7's narrowed top, did not converge in detailed routing
 - mutants that survive the testbench: 2 of 30 and 2 of 20 at the top (the accumulator's write clock inverted in slice 0, the `clk` reset synchronizer's first stage stuck at 0, and two in row 3's weight shadow in loop mode), 1 and 1 at the slice (one unused context bit, the weight fetch request in loop mode); the bars pass, and no test at the ports sees them (record "Mutation and coverage after the random loop programs" gives each reason; the reset synchronizer's release cycle is not in the specification, which lets the start latency vary)
 
