@@ -178,3 +178,5 @@ Hand-off and layout comparison
 In the same clone, on rebuild 3's databases, after ``make signoff``: ``make handoff HANDOFF_RUN="Rebuild 3" -j3`` (23:19 to 23:30, beside CI) wrote 38 files of 701.1 MB with their SHA-256 in the manifest, which names rebuild 3 and commit a3147f4 and marks the clone dirty with one tracked file changed, ``runs/signoff.csv``, written by sign-off's ``--record``. ``make compare`` then read COMPARE PASS again (23:32). The hand-off's clock table gives the mean register arrival of ``clk`` at SS as 520.05 ps in the base top (registers from 473.07 to 565.95 ps) and 470.80 ps in the narrowed top, and of ``axil_clk`` 553.27 and 531.78 ps. The hand-off stays in the build folder and is not committed; ``make handoff`` after ``make signoff`` builds it again.
 
 ``OTORO_THREADS=4 make check-correlation`` in the same clone (from 23:33): the base top passed at SS and FF. The views read at most 4.7 ps kinder than flat timing at SS (the result bus's hold, ``south result bus slices > top``; limit 5.0 ps) and 2.2 ps at FF, as in release run 12.
+
+The narrowed top passed at SS: at most 4.6 ps kinder, again at the result bus's hold. Its run at FF had not finished at 00:38, when this record was last written, so its result is not given here.

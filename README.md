@@ -31,7 +31,7 @@ Every figure below comes from rebuild 3 at commit a3147f4 (record "Rebuild 3") u
 | latency | at most 24 cycles, the same for every vector | 19 cycles, spread 0 | bench run `workload`, "Rebuild 3" |
 | size | about 207,000 placed cells | 8 x 23,501 + 20,855 = 208,863 placed; 8 x 21,609 + 18,410 logic cells | `checks/targets.py size`, "Rebuild 3" |
 | narrowed revision | 5% of the height to the north; pins kept | 12.96 um strip (5.04%); pins, slice places, slice cell and the strip compared equal with the base revision | `make compare`, "Rebuild 3" |
-| slice views | the top's timing with the views within a few ps of flat timing | PASS at SS and FF on the base top of rebuild 3 (at most 4.7 ps kinder at SS, 2.2 ps at FF) and on both tops of release run 12; rebuild 3's slice views are byte-identical to rebuild 2's | `make check-correlation`, "Release run 12", "Rebuild 3" |
+| slice views | the top's timing with the views within a few ps of flat timing | PASS at SS and FF on the base top of rebuild 3 (at most 4.7 ps kinder at SS, 2.2 ps at FF), PASS at SS on its narrowed top (4.6 ps; its FF run had not finished when recorded), and PASS on both tops of release run 12; rebuild 3's slice views are byte-identical to rebuild 2's | `make check-correlation`, "Release run 12", "Rebuild 3" |
 | hand-off views of the top | within a few ps of the routed top at its pins | every output edge of both revisions within 0.65 ps in delay and slew at SS, TT and FF, on release run 10's tops | "Top views at the port" |
 | verification | bench, coverage 90%, mutants | bench, coverage 100% lines and branches and mutants pass at sign-off at both levels | sign-off runs, CI |
 | scan | 20 chains, shift through every chain | all 20 chains shift on the routed netlists of the slice and of both revisions of the top | `checks/scan_shift.py`, "Rebuild 3" |
