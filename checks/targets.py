@@ -180,7 +180,7 @@ def check_channels(table, path, block_name, count):
 
 # SLVT
 @guarded("slvt")
-def check_slvt(table, path):
+def check_slvt(table, path, label=None):
     block = open_block(path)
     logic = 0
     slvt = 0
@@ -199,7 +199,7 @@ def check_slvt(table, path):
             slvt += is_slvt
     table.add("fill, decap, taps, left out", f"{physical} instances, {physical_slvt} SLVT")
     share = 100.0 * slvt / logic if logic else 100.0
-    table.add(f"SLVT share of {block.getName()}", f"{share:.2f}% ({slvt} of {logic} cells)",
+    table.add(f"SLVT share of {label or block.getName()}", f"{share:.2f}% ({slvt} of {logic} cells)",
               f"at most {SLVT_MAX_PCT}%", logic > 0 and share <= SLVT_MAX_PCT)
 
 
@@ -457,8 +457,14 @@ def main():
         check_channels(args.db if args.target == "channels" else args.top_db,
                        getattr(args, "block", "otoro_slice"), getattr(args, "count", 8))
     if args.target in ("slvt", "all"):
-        for path in args.db if args.target == "slvt" else [args.slice_db, args.top_db]:
-            check_slvt(path)
+        if args.target == "slvt":
+            for path in args.db:
+                check_slvt(path)
+        else:
+            # each level, and each revision of the top
+            for path, label in ((args.slice_db, "otoro_slice"), (args.top_db, "otoro_cgra base"),
+                                (args.narrow_db, "otoro_cgra narrow")):
+                check_slvt(path, label)
     if args.target in ("ir", "all"):
         check_ir(args.slice_report, args.top_report, args.rails, source=f"{args.slice_report} and {args.top_report}")
     if args.target in ("size", "all"):

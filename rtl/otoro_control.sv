@@ -64,7 +64,8 @@ module otoro_control
   // ENABLE is 1 in the idle state only after a start that the register block accepted.
   // The load bus still shows the last load as finished until the restart reaches it.
   assign load_complete = load_finished && !stream_reset;
-  assign drained = flight_timer == '0 && output_empty;
+  // The input register's beat is in flight too: the timer takes it only at the next edge.
+  assign drained = flight_timer == '0 && output_empty && !beat_valid;
 
   always_comb begin
     state_next = state;
@@ -155,7 +156,9 @@ module otoro_control
   assign done = state == STATE_DRAIN && drained && (run_mode != MODE_LOAD || load_complete);
 
   // EVENTS
-  // These flops take no reset, because the abort is reported from inside the reset.
+  // These flops take no reset, because the abort is reported from inside the reset. A start that
+  // the register block accepted before it saw the reset, and that the reset caught before BUSY
+  // rose, is aborted too: ENABLE is still 1 while the reset lasts, until the hardware clears it.
   logic [3:0] event_pulse;
   logic [3:0] event_previous;
   logic [3:0] event_held;
@@ -163,7 +166,7 @@ module otoro_control
   assign event_pulse = {state == STATE_RUN && load_complete,
                         done,
                         tlast_error,
-                        reset && busy};
+                        reset && (busy || ctrl_enable)};
 
   always_ff @(posedge clk) begin
     event_previous <= event_pulse;

@@ -48,7 +48,7 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets at the pins, each released through its own two-flop synchronizer"
+reason = "asynchronous resets at the pins, each into its own two-flop synchronizer, which asserts at once and releases on the second edge; in the clk domain only one flop takes the synchronizer output, and every other flop takes its reset from flops behind that one, so all of them see the assertion and the release on the same edge; the axil_clk domain takes the synchronizer output as a synchronous reset, each flop reaches its reset value by the second edge after the fall, and that domain reports no event from inside its reset"
 
 # AXI4-LITE PORT
 [[allow]]

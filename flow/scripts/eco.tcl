@@ -9,8 +9,10 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 # PARASITICS AND MODE
 # Sign-off's own extraction of this layout (SS.spef and FF.spef in OTORO_ECO_SPEF_DIR, from a
 # sign-off run on the same database) when given, else the flow's, at both corners. The level's
-# constraints (OTORO_ECO_SDC) are read again in sign-off's functional mode, with scan_en and
-# test_mode held.
+# functional constraints (OTORO_ECO_SDC) are read again as the flow reads them. The slice's take
+# SIGNOFF_MODE = func and hold scan_en and test_mode at 0. The top's see OTORO_SCAN_FREE, which
+# flow/otoro_cgra/config.mk exports, and leave both pins free with setup false paths from them, so
+# the round's hold view includes the shift paths, as the flow's own repairs do.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty OTORO_ECO_SPEF_DIR]} {
