@@ -320,7 +320,7 @@ The minimum input and output delays are 0 against the same mean. The hold budget
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``axil_rst_n`` the ``axil_clk`` domain. Both are active low and may be asserted at any time, with no clock relation. Each is released inside the block through a two-flop synchronizer of its own domain, and the SoC may release them from any clock. A reset must be held low for at least two cycles of its own clock. The wire from each reset pin to its synchronizer is bounded at 1,000 ps, and hold is not checked on it. The effect of each reset on the ports is given in "Otoro-CGRA interface", sections "Clocks and resets" and "Resets".
+``rst_n`` resets the ``clk`` domain and ``axil_rst_n`` the ``axil_clk`` domain. Both are active low and may be asserted at any time, with no clock relation. Each enters a two-flop synchronizer of its own domain inside the block, and the SoC may assert and release them from any clock. A reset must be held low for at least two cycles of its own clock. The wire from each reset pin to its synchronizer is bounded at 1,000 ps, and hold is not checked on it. The effect of each reset on the ports is given in "Otoro-CGRA interface", sections "Clocks and resets" and "Resets".
 
 Scan
 ----

@@ -100,14 +100,14 @@ The streams follow AXI4-Stream. ``s_axis_tready`` and ``m_axis_tvalid`` come str
 Clocks and resets
 -----------------
 
-``axil_clk`` is synchronous to ``clk``, so register values pass between the two domains without synchronizers. Every signal that passes between the domains comes from a flip-flop of its own domain, so that each crossing is a timed path. Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. Every other flip-flop takes the synchronized reset as a synchronous reset, and the other domain learns of a reset only through such a flip-flop. A reset must be held low for at least two cycles of its own clock. The ``clk`` domain reset reaches every slice through a pipeline of equal depth, so all slices leave reset on the same edge, and the top's stream logic leaves reset only after the slices have.
+``axil_clk`` is synchronous to ``clk``, so register values pass between the two domains without synchronizers. Every signal that passes between the domains comes from a flip-flop of its own domain, so that each crossing is a timed path. Each reset is asserted asynchronously into a two-flop synchronizer of its own domain, which releases on the second edge. Every other flip-flop takes the synchronized reset as a synchronous reset, and the other domain learns of a reset only through such a flip-flop. A reset must be held low for at least two cycles of its own clock. In the ``clk`` domain a further flip-flop takes the assertion, so the control and stream logic take the reset at the third ``clk`` edge after ``rst_n`` falls (edge *R* below), and the slices one edge later. The synchronizer can add one edge to *R*. The ``clk`` domain reset reaches every slice through a pipeline of equal depth, so all slices leave reset on the same edge, and the top's stream logic leaves reset with them.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-- From the first ``clk`` edge after ``rst_n`` falls until the last slice has left reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0. A beat taken at the edge where ``rst_n`` falls is lost with the rest of the traffic in flight.
+- ``s_axis_tready`` and ``m_axis_tvalid`` are sampled 0 from the edge after *R* until the last slice has left reset. Beats taken up to edge *R* are lost with the rest of the traffic in flight, and outputs may still leave up to edge *R*. The framing error of a beat taken at edge *R* - 1 or *R* is lost with the beat.
 - From the first ``axil_clk`` edge after ``axil_rst_n`` falls until its synchronizer releases, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid`` and ``irq`` are 0.
 
-These outputs come from flip-flops with a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one, so they follow the reset at the next edge of their clock rather than at once.
+These outputs come from flip-flops with a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one, so they follow the reset at an edge of their clock rather than at once.
 
 The effect of each reset alone is given under `Resets`_.
 
@@ -177,7 +177,7 @@ Addresses are byte offsets on ``s_axil_awaddr`` and ``s_axil_araddr``. Bits ``[1
 
 Reads and writes to offsets 0x28 to 0xFC complete with SLVERR (``2'b10``), a read returning 0, and change nothing. Writes to ``ID`` and to the BUSY bit are ignored with OKAY.
 
-STATUS bits 1 to 4 are sticky. Each is set by the event below and cleared by writing 1 to it. ``irq`` is high while any sticky bit and its enable in ``IRQ_EN`` are both 1. It rises within two ``axil_clk`` cycles of the event.
+STATUS bits 1 to 4 are sticky. Each is set by the event below and cleared by writing 1 to it. ``irq`` is high while any sticky bit and its enable in ``IRQ_EN`` are both 1. REFUSED, ABORTED and TLAST_ERROR are each set, and ``irq`` rises, within two ``axil_clk`` cycles of the event. DONE is set within the bound that each mode gives, and ``irq`` rises at the same ``axil_clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +185,11 @@ STATUS bits 1 to 4 are sticky. Each is set by the event below and cleared by wri
    * - bit
      - set when
    * - BUSY
-     - the ``clk`` domain has an operation running or draining: from a start until the last output of a matrix or loop run has left on ``m_axis``, or the last word of a load has been written. BUSY is 0 while the ``clk`` domain is in reset.
+     - the ``clk`` domain has an operation running or draining. BUSY reads 1 from the ``axil_clk`` edge after the one that accepts a start, until the run has drained (the last output of a matrix or loop run has left on ``m_axis``, or the last word of a load has been written). It can read 0 for one ``axil_clk`` cycle before DONE reads 1. BUSY is 0 while the ``clk`` domain is in reset.
    * - REFUSED
      - a write to ``CTRL`` was refused (see `Commands`_)
    * - ABORTED
-     - ``rst_n`` was asserted while BUSY was 1
+     - ``rst_n`` reached the ``clk`` domain (edge *R*) while an operation was running or draining, or while ENABLE held a start that the ``clk`` domain had not yet taken
    * - TLAST_ERROR
      - in matrix mode, ``s_axis_tlast`` differed from the expected framing on an accepted beat
    * - DONE
@@ -219,7 +219,7 @@ The host starts and stops operations by writing ``CTRL``. The ``clk`` domain tak
      - idle, target 3 in ``LOAD_CFG``
      - refused
    * - ENABLE = 1
-     - BUSY = 1 with ENABLE = 0 (draining), or the ``clk`` domain in reset
+     - BUSY = 1 with ENABLE = 0 (draining), or the ``clk`` domain in reset, as the register block sees it from the edge after *R* (`Clocks and resets`_) until the ``clk`` domain has left reset
      - refused
    * - ENABLE = 1, MODE different from the running one
      - ENABLE = 1
@@ -238,7 +238,9 @@ A refused write leaves ``CTRL`` unchanged and sets STATUS.REFUSED, and the respo
 
 The hardware clears ENABLE at the end of a load and when ``rst_n`` aborts an operation. Where that clear and a host write to ``CTRL`` fall on the same ``axil_clk`` edge, the clear is applied first and the write is then judged against the cleared state by the table above.
 
-A start takes effect within 16 cycles, and a stop within 4 cycles, of the ``clk`` edge at which the write is accepted. A beat accepted between the write and the stop completes normally.
+After a start accepted at edge *w*, ``s_axis_tready`` is sampled high no later than edge *w* + 16. After a stop accepted at edge *w*, it is never sampled high after edge *w* + 4. A beat accepted between the write and the stop completes normally.
+
+A write to ``CTRL`` accepted at edge *R* + 1 or later counts as written during the reset. One accepted earlier is judged by the other rows of the table, and a start so taken is aborted at edge *R* and sets ABORTED.
 
 Matrix mode
 -----------
@@ -275,7 +277,7 @@ Start, stop and bubbles
 
 After a start, ``s_axis_tready`` rises within 16 cycles, once the first weight words have been fetched. A testbench must not depend on the exact cycle.
 
-After ENABLE is written 0, ``s_axis_tready`` falls and stays 0. Every beat already accepted completes, and every accepted beat of a last pass gives its output. A job cut short gives no ``m_axis_tlast``. DONE is set when the last output has left.
+After ENABLE is written 0, ``s_axis_tready`` falls and stays 0. Every beat already accepted completes, and every accepted beat of a last pass gives its output. A job cut short gives no ``m_axis_tlast``. DONE is set within 6 cycles of the last output handshake, or of the stop when no output is due.
 
 Loop mode
 ---------
@@ -442,14 +444,14 @@ Start and stop
 
 At a start, every register file entry, every result of step -1, every product of step -1, both read registers, both pointers and the input lanes are 0. Step 0 follows the start within 16 cycles.
 
-After ENABLE is written 0, no further beat is accepted. Steps go on, with empty iterations, until the last valid iteration has reached age 63, so every write of every valid iteration is done. Then the steps stop, and DONE is set when the last output has left.
+After ENABLE is written 0, no further beat is accepted. Steps go on, with empty iterations, until the last valid iteration has reached age 63, so every write of every valid iteration is done. Then the steps stop, and DONE is set when the last output has left, within 8 cycles of the later of the last output handshake and the edge that ends step ``j * II + 63`` of the last valid iteration *j*. With no valid iteration, DONE is set within 6 cycles of the stop.
 
 Load mode
 ---------
 
 A load writes ``LOAD_CFG[23:16] + 1`` words from the input stream into one memory: bank A, bank B or the context memory of the slice ``LOAD_CFG[2:0]``, or of every slice when ``LOAD_CFG[3]`` is 1. A bank word takes one beat. A context word takes four beats, the first holding the row 0 instruction. Word *i* is written at address ``LOAD_CFG[15:8] + i``, modulo 256 for a bank and modulo 64 for a context memory. ``s_axis_tready`` is 1 in every cycle of the load until its last beat has been accepted. ``s_axis_tlast`` is ignored and ``m_axis`` stays idle.
 
-When the last beat has been accepted the hardware clears ENABLE. BUSY falls and DONE is set once the last word is written. A start of any mode is refused until then. After ENABLE is written 0 during a load, no further beat is accepted, and the words already complete stay written. A load stopped so never writes its last word and sets no DONE.
+When the last beat has been accepted the hardware clears ENABLE. BUSY falls and DONE is set once the last word is written, within 12 cycles of the handshake of the last beat. A start of any mode is refused until then. After ENABLE is written 0 during a load, no further beat is accepted, and the words already complete stay written. A load stopped before its last beat is accepted never writes its last word and sets no DONE. A last beat accepted between the write and the stop completes the load.
 
 A load is refused while a matrix or loop run is enabled or draining (see `Commands`_), so a load never meets a running program on a bank or a context memory.
 
@@ -462,7 +464,7 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The array, slices, streams and output FIFO are reset and every vector in flight is lost. A running operation of any mode is aborted: the hardware clears ENABLE and sets STATUS.ABORTED. AXI4-Lite keeps working, and the registers keep their values, including writes made during the reset. A start written during the reset is refused. The first start after the reset takes fresh copies of the configuration registers, and a matrix job starts at *n* = 0, so the host restarts the stream at a job boundary.
+     - The array, slices, streams and output FIFO are reset and every vector in flight is lost. A running operation of any mode is aborted: the hardware clears ENABLE and sets STATUS.ABORTED. Loop steps up to edge *R* still execute, with their bank writes. AXI4-Lite keeps working, and the registers keep their values, including writes made during the reset. A start written during the reset is refused (see `Commands`_). Counting the first ``clk`` edge after ``rst_n`` rises as edge 1, a start accepted up to edge 6 is refused and one accepted from edge 7 on is taken. The synchronizer can add one edge to both. The first start after the reset takes fresh copies of the configuration registers, and a matrix job starts at *n* = 0, so the host restarts the stream at a job boundary.
    * - ``axil_rst_n`` alone
      - The AXI4-Lite handshake outputs and ``irq`` are 0 during the reset, and every register returns to its reset value. ENABLE = 0 is seen by the ``clk`` domain as a stop: beats already accepted complete normally, loop iterations already valid give their outputs, and no new beat is accepted until ENABLE is written again. A load in progress stops with the words already complete written.
    * - both
@@ -474,7 +476,7 @@ Order of requests
 -----------------
 
 - An AXI4-Lite read and write that are accepted at the same ``axil_clk`` edge to the same register: the read returns the value before the write. A write is accepted at the edge of the later of its AW and W handshakes.
-- A W1C write to STATUS at the same edge as an event that sets the same bit: the bit stays set. A read of STATUS at the edge at which an event sets a bit returns the value before the event. An event during the ``axil_clk`` domain's reset is lost. ``irq`` falls within two ``axil_clk`` cycles of the write that clears its last enabled bit.
+- A W1C write to STATUS at the same edge as an event that sets the same bit: the bit stays set. A read of STATUS at the edge at which an event sets a bit returns the value before the event. An event during the ``axil_clk`` domain's reset is lost. ``irq`` falls within two ``axil_clk`` cycles of the write that clears its last enabled bit, and follows a write to ``IRQ_EN`` within two ``axil_clk`` cycles.
 - A hardware clear of ENABLE at the same edge as a host write to ``CTRL``: the clear first, then the write is judged against the cleared state.
 - A start while an operation runs or drains: refused (see `Commands`_).
 - A load into a bank or context memory that a running program uses: cannot happen, because a load is refused while a run is enabled or draining.

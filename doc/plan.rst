@@ -142,7 +142,7 @@ Clocks, resets and modes
 
 ``axil_clk`` is ``clk`` divided by two outside the block, with rising edges aligned. The constraints declare it as a generated clock of ``clk``, so all paths between the two domains are timed as synchronous. There is no asynchronous clock. Setup uncertainty is 32 ps and hold uncertainty 8 ps in every mode. On-chip variation is 5% early and late, and 10% on the SRAM macros because their Liberty is typical only.
 
-``rst_n`` resets the ``clk`` domain and ``axil_rst_n`` the ``axil_clk`` domain. Both are active low and asserted asynchronously, and each is released through a two-flop synchronizer in its own domain. All other flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The ``clk`` domain reset is pipelined to the slices at equal depth, so all eight leave reset on the same edge. The top's stream logic is held in reset until the last slice has left it.
+``rst_n`` resets the ``clk`` domain and ``axil_rst_n`` the ``axil_clk`` domain. Both are active low and asserted asynchronously into a two-flop synchronizer in their own domain, which releases them on the second edge. All other flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The synchronizer's output rises at any time in the cycle, so in the ``clk`` domain only one flop takes it. The control, stream and slice resets all come from flops behind that one. Every flop that decides an event from the reset, such as ``busy`` and the abort report, then sees the assertion on the same edge, and STA times every path from the reset flops. The ``clk`` domain reset is pipelined to the slices at equal depth, so all eight leave reset on the same edge, and the top's control and stream logic leave it with them. The ``axil_clk`` domain takes its synchronizer's output directly, since it reports nothing from inside its own reset.
 
 .. list-table::
    :header-rows: 1
