@@ -574,17 +574,26 @@ module otoro_tb;
   endtask
 
   // RUN: RST_N ALONE
-  task automatic pulse_rst(int length);
+  task automatic pulse_rst(int length, output longint fall);
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b0;
+    fall = longint'(cycle);
     repeat (length) @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
   endtask
 
+  // Beats taken at the first three edges after rst_n falls are lost with the traffic in flight, so
+  // the source offers the same entries again from the fourth edge on.
+  task automatic offer_after_fall(longint fall, int first, int count);
+    before_edge(fall + 3);
+    u_source.restart(first, count);
+  endtask
+
   task automatic run_rst();
     logic [31:0] value;
+    longint fall_idle;
     int s;
     load_case("rst");
     for (s = 0; s < segment_count(); s++) begin
@@ -605,10 +614,15 @@ module otoro_tb;
       wait_accepted(tag == 1 ? 150 : tag == 3 ? 80 : 20, "rst_n");
       if (tag == 1) begin
         // matrix: a long reset with OUT_SHIFT and a refused start written during it
+        longint fall;
         @(posedge clk);
         #(period_ns / 4.0);
         rst_n = 1'b0;
+        fall = longint'(cycle);
         u_source.restart(int'(seg(s + 1, SEG_FIRST)), int'(seg(s + 1, SEG_COUNT)));
+        fork
+          offer_after_fall(fall, int'(seg(s + 1, SEG_FIRST)), int'(seg(s + 1, SEG_COUNT)));
+        join_none
         write_reg(REG_OUT_SHIFT, seg(s + 1, SEG_SHIFT));
         read_status(value);
         if (value[0])
@@ -643,8 +657,9 @@ module otoro_tb;
         finish_stopped(s + 1, "rst_n restart");
       end else begin
         // loop program or load: a short pulse aborts it
-        pulse_rst(tag == 3 ? 2 : 3);
-        u_source.restart(source_index, first + int'(seg(s, SEG_COUNT)) - source_index);
+        longint fall;
+        pulse_rst(tag == 3 ? 2 : 3, fall);
+        offer_after_fall(fall, source_index, first + int'(seg(s, SEG_COUNT)) - source_index);
         read_status(value);
         edges(60);
         if (u_source.accepted != 0)
@@ -660,7 +675,7 @@ module otoro_tb;
       end
     end
     // a reset while idle aborts nothing
-    pulse_rst(2);
+    pulse_rst(2, fall_idle);
     edges(10);
     read_status(value);
     if (value[2])

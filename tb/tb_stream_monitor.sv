@@ -49,7 +49,7 @@ module tb_stream_monitor
   int loaded;
   longint last_out_cycle;
   logic ready_history [64];
-  int reset_edges;
+  longint reset_fall;     // first edge after the latest fall of rst_n
 
   // STATISTICS
   int lat_count;
@@ -78,7 +78,7 @@ module tb_stream_monitor
     start_cycle = 0;
     deadline = 0;
     foreach (ready_history[i]) ready_history[i] = 1'b0;
-    reset_edges = 0;
+    reset_fall = -100;
     total_outputs = 0;
     full_open_edges = 0;
     taken_before = 0;
@@ -131,6 +131,7 @@ module tb_stream_monitor
 
   // rst_n empties the pipeline and the output FIFO
   always @(negedge rst_n) begin
+    reset_fall = longint'(cycle);
     flush();
     phase = PH_IDLE;
   end
@@ -145,16 +146,17 @@ module tb_stream_monitor
     in_hs = s_tvalid && s_tready;
     out_hs = m_tvalid && m_tready;
 
-    // The stream flip-flops take the synchronized reset at the first edge after rst_n falls, so
-    // the ports are judged from the second edge on.
-    if (!rst_n) begin
-      reset_edges++;
-      if (now > 2 && reset_edges > 1 && s_tready)
-        fail($sformatf("edge %0d: s_axis_tready high while rst_n is low", now));
-      if (now > 2 && reset_edges > 1 && m_tvalid)
-        fail($sformatf("edge %0d: m_axis_tvalid high while rst_n is low", now));
+    // The stream logic takes rst_n at the third edge after the fall, so the ports are judged from
+    // the fourth edge on, whatever the level of rst_n by then. A beat taken at one of the first
+    // three edges is lost with the traffic in flight.
+    if (now - reset_fall < 3) begin
+      taken_before = 0;
+    end else if (!rst_n) begin
+      if (now > 2 && s_tready)
+        fail($sformatf("edge %0d: s_axis_tready high while rst_n is low (fall before edge %0d)", now, reset_fall));
+      if (now > 2 && m_tvalid)
+        fail($sformatf("edge %0d: m_axis_tvalid high while rst_n is low (fall before edge %0d)", now, reset_fall));
     end else begin
-      reset_edges = 0;
       // CREDIT RULE
       rule = ready_rule(now);
       case (phase)
