@@ -403,6 +403,45 @@ def loop_beats(run, count, last_every=7, scale=0x8000):
     return [(word, index % last_every == last_every - 1) for index, word in enumerate(run.words(count, scale))]
 
 
+# STOP WINDOW
+# Tags of the segments whose only beat meets the stop: 3 and 5 stop by a write of ENABLE = 0,
+# 4 and 6 by axil_rst_n; 3 and 4 after 100 steps without a beat, 5 and 6 at loop step 0.
+STOP_WRITE, STOP_AXIL_RESET, STOP_WRITE_STEP0, STOP_AXIL_RESET_STEP0 = 3, 4, 5, 6
+STOP_IDLE_STEPS = 100
+STOP_WORD = 5
+
+
+def stop_program():
+    """Every PE adds IMM to its west operand, and row 0 writes bank A word 5 at age 40."""
+    rows = ["ADD W #0x0123 bank=write off=%d bage=40" % STOP_WORD] + ["ADD W #0x0123"] * 3
+    return [[list(rows), list(rows)] for _ in range(m.COLS)]
+
+
+def stop_loop(run, config, tag):
+    """One beat at the stop, then word 5 of bank A read back and loaded afresh.
+
+    The bench cannot choose the step of the beat after the idle steps, so the
+    outputs and the bank write must not depend on it.
+    """
+    beat = run.words(1)[0], True
+    idle = 0 if tag in (STOP_WRITE_STEP0, STOP_AXIL_RESET_STEP0) else STOP_IDLE_STEPS // config.ii
+    if idle:
+        for other in (idle - 30, idle + 1, idle + 37):
+            chip = run.chip.copy()
+            assert m.Loop(chip, config).run([None] * other + [beat]) == m.Loop(run.chip.copy(), config).run(
+                [None] * idle + [beat]), f"{run.name}: the stop window's output depends on the step"
+    outputs = m.Loop(run.chip, config).run([None] * idle + [beat])
+    run.segment(m.MODE_LOOP, [beat], outputs, loop=config.loop_cfg(), lanes=config.lane_delays(), tag=tag)
+    dump_word(run, 0, STOP_WORD)
+    run.load_bank(0, 0, STOP_WORD, run.words(1), broadcast=True)
+
+
+def dump_word(run, bank, address):
+    """A matrix job that sends rows 0 to 3 of one word of every slice out, one-hot activations at shift 0."""
+    config = MatrixConfig(vectors=m.ROWS, tile=m.ROWS, weight_addr=address, weight_bank=bank, shift=0)
+    run.matrix(config, [1 << (16 * row) for row in range(m.ROWS)])
+
+
 # RUNS
 
 def workload():
@@ -539,6 +578,17 @@ def axil_rst():
     program, config = filter_program()
     run.load_program(program)
     run.loop(config, loop_beats(run, 200), tag=2)
+    # a single beat accepted at the edge after the stop, with nothing else in flight
+    for tag in (STOP_WRITE, STOP_AXIL_RESET):
+        run.matrix(MatrixConfig(vectors=1, tile=1, weight_addr=7, shift=0), run.words(1), tag=tag)
+    run.load_bank(0, 0, STOP_WORD, run.words(1), broadcast=True)
+    run.load_program(stop_program(), broadcast_from=0)
+    for ii, latency in ((1, 8), (2, 8), (1, 24)):
+        for tag in (STOP_WRITE, STOP_AXIL_RESET):
+            stop_loop(run, LoopConfig(ii, latency), tag)
+    for ii, latency in ((1, 8), (2, 24)):
+        for tag in (STOP_WRITE_STEP0, STOP_AXIL_RESET_STEP0):
+            stop_loop(run, LoopConfig(ii, latency), tag)
     return run
 
 
@@ -580,6 +630,10 @@ def load():
     run.load_bank(0, 1, 200, run.words(32), stop_after=10)
     run.matrix(MatrixConfig(vectors=32, tile=1, weight_addr=198, shift=16), run.words(32))
     run.matrix(MatrixConfig(vectors=128, tile=1, weight_addr=100, shift=16), run.words(128))
+    # the last beat accepted at the edge after ENABLE is written 0, with rst_n falling after it, and every
+    # word read back after each load that sets DONE
+    run.load_bank(0, 4, 120, run.words(8), tag=2)
+    run.matrix(MatrixConfig(vectors=32, tile=4, weight_addr=120, shift=0), [1 << (16 * (n % 4)) for n in range(32)])
     return run
 
 

@@ -260,6 +260,49 @@ module otoro_tb;
     end while (value[0]);
   endtask
 
+  // TIMED WRITES
+  // Edges from a write started at the falling edge before an axil_clk edge to its acceptance,
+  // measured with a write of 0 to STATUS, which changes nothing.
+  int write_latency;
+  initial write_latency = 0;
+
+  task automatic measure_write_latency();
+    longint called;
+    calm();
+    if (!is_axil_edge(longint'(cycle)))
+      calm();
+    called = longint'(cycle);
+    write_reg(REG_STATUS, 0);
+    write_latency = int'(u_axil.write_accept_cycle - called);
+  endtask
+
+  task automatic timed_write(logic [7:0] addr, logic [31:0] data, longint target, string what);
+    if (write_latency == 0 || !is_axil_edge(target) || !is_axil_edge(target - write_latency))
+      fail($sformatf("%s: no write can be timed to edge %0d (write latency %0d)", what, target, write_latency));
+    before_edge(target - write_latency);
+    write_reg(addr, data);
+    if (u_axil.write_accept_cycle != target)
+      fail($sformatf("%s: write of %h to 0x%02h accepted at edge %0d, expected %0d", what, data, addr,
+                     u_axil.write_accept_cycle, target));
+  endtask
+
+  // Polls STATUS until the drain has ended, and fails on a DONE read at edge quiet_until or before.
+  longint done_seen;
+
+  task automatic wait_done_after(longint quiet_until, string what);
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      read_status(value);
+      done_seen = u_axil.read_accept_cycle;
+      if (value[4] && u_axil.read_accept_cycle <= quiet_until)
+        fail($sformatf("%s: STATUS.DONE read at edge %0d, expected 0 until edge %0d (STATUS %h)", what,
+                       u_axil.read_accept_cycle, quiet_until, value));
+      if (++polls > 500)
+        fail($sformatf("%s: STATUS %h after %0d reads, expected DONE and not BUSY", what, value, polls));
+    end while (!value[4] || value[0]);
+  endtask
+
   // STREAM WAITS
   task automatic wait_accepted(int count, string what);
     int waited = 0;
@@ -694,6 +737,10 @@ module otoro_tb;
         run_segment(s);
         continue;
       end
+      if (tag >= 3) begin
+        stop_window(s);
+        continue;
+      end
       configure(s);
       write_reg(REG_IRQ_EN, ST_DONE);
       expect_mode(s);
@@ -733,6 +780,103 @@ module otoro_tb;
       u_monitor.stopped();
       $display("axil_rst_n: %0d beats accepted before the stop, all given their outputs", u_source.accepted);
     end
+  endtask
+
+  // STOP WINDOW
+  // Tags 3 to 6: the segment's only beat is accepted at edge e + 1, where e is the edge that accepts
+  // the write of ENABLE = 0 (tags 3 and 5) or the first axil_clk edge after axil_rst_n falls (tags 4
+  // and 6). Tags 3 and 4 stop after 100 cycles without a beat, and tags 5 and 6 meet loop step 0,
+  // with the beat waiting from the start on. A start without beats gives the edge of step 0 first.
+  localparam int STOP_IDLE = 100;
+
+  task automatic stop_window(int s);
+    int tag = int'(seg(s, SEG_TAG));
+    int mode = int'(seg(s, SEG_MODE));
+    int first = int'(seg(s, SEG_FIRST));
+    bit by_reset = tag == 4 || tag == 6;
+    bit at_step0 = tag >= 5;
+    string how = "a write";
+    string what;
+    longint stop_edge;
+    longint quiet_until;
+    int waited = 0;
+    if (by_reset)
+      how = "axil_rst_n";
+    if (at_step0)
+      how = {how, " at step 0"};
+    what = $sformatf("%s segment %0d (stop by %s)", case_name, s, how);
+    configure(s);
+    expect_mode(s);
+    set_ready(READY_ALWAYS);
+    u_monitor.clear_stats();
+    measure_write_latency();
+
+    // EDGE OF THE STOP
+    offer(s, 0);
+    start(mode);
+    while (!u_monitor.t0_known) begin
+      @(posedge clk);
+      if (++waited > WAIT_LIMIT)
+        fail($sformatf("%s: s_axis_tready never rose", what));
+    end
+    if (at_step0) begin
+      longint step0 = u_monitor.t0 - u_monitor.start_cycle;
+      stop(mode);
+      wait_not_busy(what);
+      clear_status(ST_DONE);
+      calm();
+      u_monitor.stopped();
+      offer(s, 1);
+      start(mode);
+      stop_edge = u_axil.write_accept_cycle + step0 - 1;
+    end else begin
+      stop_edge = u_monitor.t0 + STOP_IDLE;
+      while (!is_axil_edge(stop_edge) || (stop_edge + 1 - u_monitor.t0) % u_monitor.ii != 0) begin
+        if (++stop_edge > u_monitor.t0 + STOP_IDLE + 2 * u_monitor.ii)
+          fail($sformatf("%s: no axil_clk edge comes right before a starting step", what));
+      end
+    end
+
+    // STOP AND BEAT
+    calm();
+    u_monitor.stopping(longint'(1) << 40);
+    if (by_reset) begin
+      before_edge(stop_edge);
+      axil_rst_n = 1'b0;
+      u_axil.drop_all();
+      if (!at_step0)
+        u_source.set_limit(first + 1);
+      u_monitor.stopping(stop_edge + STOP_WINDOW);
+      repeat (3) @(posedge axil_clk);
+      #(period_ns / 4.0);
+      axil_rst_n = 1'b1;
+    end else begin
+      fork
+        timed_write(REG_CTRL, 32'(mode << 1), stop_edge, what);
+        begin
+          before_edge(stop_edge);
+          if (!at_step0)
+            u_source.set_limit(first + 1);
+        end
+      join
+      calm();
+      u_monitor.stopping(stop_edge + STOP_WINDOW);
+    end
+    while (longint'(cycle) <= stop_edge + 1)
+      @(negedge clk);
+    if (u_source.accepted != 1 || u_source.last_cycle != stop_edge + 1)
+      fail($sformatf("%s: %0d beats, the last at edge %0d, expected one at edge %0d", what, u_source.accepted,
+                     u_source.last_cycle, stop_edge + 1));
+    if (at_step0 && u_monitor.t0 != stop_edge + 1)
+      fail($sformatf("%s: step 0 at edge %0d, the beat at edge %0d", what, u_monitor.t0, stop_edge + 1));
+
+    // DRAIN
+    // A loop iteration drains until age 63, and a matrix beat until its output has left.
+    quiet_until = stop_edge + 1 + (mode == MODE_LOOP ? 63 : u_monitor.latency);
+    wait_done_after(quiet_until, what);
+    finish_stopped(s, what);
+    $display("%s: stop at edge %0d, beat at edge %0d, its output and then DONE (first read at edge %0d)", what,
+             stop_edge, stop_edge + 1, done_seen);
   endtask
 
   // RUN: AXI4-LITE
@@ -999,11 +1143,92 @@ module otoro_tb;
   endtask
 
   // RUN: LOAD MODE
+  // Tag 2: the last beat is accepted at the edge after the one that accepts the write of ENABLE = 0.
+  // rst_n then falls in the middle of the cycle that ends 1 to 6 edges after that beat, and in the
+  // last trial not at all. A load that sets DONE has written its last word, so the next segment
+  // reads every word back after each DONE. A load that is aborted instead is loaded again.
+  task automatic load_stop_window(int s);
+    int first = int'(seg(s, SEG_FIRST));
+    int count = int'(seg(s, SEG_COUNT));
+    string outcome = "";
+    for (int delay = 1; delay <= 7; delay++) begin
+      string what;
+      bit with_reset = delay < 7;
+      longint stop_edge;
+      logic [31:0] value;
+      what = $sformatf("%s segment %0d (load, last beat after the stop, rst_n %0d edges later)", case_name, s, delay);
+      if (!with_reset)
+        what = $sformatf("%s segment %0d (load, last beat after the stop)", case_name, s);
+      configure(s);
+      expect_mode(s);
+      measure_write_latency();
+      offer(s, count - 1);
+      start(MODE_LOAD);
+      wait_accepted(count - 1, what);
+
+      // STOP, LAST BEAT AND RESET
+      calm();
+      stop_edge = longint'(cycle) + write_latency + 4;
+      if (!is_axil_edge(stop_edge))
+        stop_edge++;
+      u_monitor.stopping(longint'(1) << 40);
+      fork
+        timed_write(REG_CTRL, 32'(MODE_LOAD << 1), stop_edge, what);
+        begin
+          before_edge(stop_edge);
+          u_source.set_limit(first + count);
+          if (with_reset) begin
+            before_edge(stop_edge + 1 + delay);
+            rst_n = 1'b0;
+            edges(3);
+            #(period_ns / 4.0);
+            rst_n = 1'b1;
+          end
+        end
+      join
+      calm();
+      u_monitor.stopping(stop_edge + STOP_WINDOW);
+      while (longint'(cycle) <= stop_edge + 1)
+        @(negedge clk);
+      if (u_source.accepted != count || u_source.last_cycle != stop_edge + 1)
+        fail($sformatf("%s: %0d of %0d beats, the last at edge %0d, expected it at edge %0d", what,
+                       u_source.accepted, count, u_source.last_cycle, stop_edge + 1));
+
+      // OUTCOME
+      wait_not_busy(what);
+      edges(10);
+      read_status(value);
+      if (value[3] || value[1] || !(value[4] || with_reset && value[2]) || !with_reset && value[2])
+        fail($sformatf("%s: STATUS %h, expected DONE, or ABORTED after rst_n", what, value));
+      clear_status(ST_DONE | ST_ABORTED);
+      expect_reg(REG_CTRL, 32'(MODE_LOAD << 1), '1, " after the load");
+      calm();
+      u_monitor.stopped();
+      outcome = {outcome, " "};
+      if (!with_reset)
+        outcome = {outcome, "-"};
+      if (value[4])
+        outcome = {outcome, "D"};
+      if (value[2])
+        outcome = {outcome, "A"};
+      if (value[4]) begin
+        $display("%s: STATUS %h, every word read back", what, value);
+        run_segment(s + 1);
+      end
+    end
+    $display("load stopped with its last beat after the stop, rst_n 1 to 6 edges later and not at all (D DONE, A ABORTED):%s",
+             outcome);
+  endtask
+
   // Tag 1: a long load, during which starts of other modes are refused.
   task automatic run_load_mode();
     logic [31:0] value;
     load_case("load");
     for (int s = 0; s < segment_count(); s++) begin
+      if (seg(s, SEG_TAG) == 2) begin
+        load_stop_window(s);
+        continue;
+      end
       if (seg(s, SEG_TAG) != 1) begin
         run_segment(s);
         continue;

@@ -50,6 +50,7 @@ module tb_stream_monitor
   longint last_out_cycle;
   logic ready_history [64];
   longint reset_fall;     // first edge after the latest fall of rst_n
+  bit t0_known;
 
   // STATISTICS
   int lat_count;
@@ -79,6 +80,7 @@ module tb_stream_monitor
     deadline = 0;
     foreach (ready_history[i]) ready_history[i] = 1'b0;
     reset_fall = -100;
+    t0_known = 0;
     total_outputs = 0;
     full_open_edges = 0;
     taken_before = 0;
@@ -166,6 +168,7 @@ module tb_stream_monitor
               fail($sformatf("edge %0d: s_axis_tready rose against the credit rule (%s)", now, where_credit()));
             phase = PH_RUNNING;
             t0 = now;
+            t0_known = 1;
           end else if (now > deadline) begin
             fail($sformatf("edge %0d: s_axis_tready did not rise by edge %0d after the start at edge %0d",
                            now, deadline, start_cycle));
@@ -179,6 +182,12 @@ module tb_stream_monitor
                            s_tready, rule, where_credit(), n, mode == MODE_LOOP ? (now - t0) % ii : 0));
         end
         PH_STOPPING: begin
+          // a stop written before the first step: step 0 is the first edge with s_axis_tready high
+          if (s_tready && !t0_known) begin
+            t0 = now;
+            t0_known = 1;
+            rule = ready_rule(now);
+          end
           if (s_tready && !rule)
             fail($sformatf("edge %0d: s_axis_tready high against the credit rule while stopping (%s)",
                            now, where_credit()));
@@ -300,6 +309,7 @@ module tb_stream_monitor
   task automatic starting(longint edge_of_start, int window);
     n = 0;
     loaded = 0;
+    t0_known = 0;
     start_cycle = edge_of_start;
     deadline = edge_of_start + window;
     phase = PH_STARTING;
