@@ -566,6 +566,10 @@ def rst():
     run.loop(config, loop_beats(run, 200), tag=3)
     run.load_bank(1, 2, 0, run.words(64), tag=4)
     run.matrix(MatrixConfig(vectors=16, tile=1, shift=14), run.words(48))
+    # starts accepted around a fall of rst_n, one segment for each mode and no beat
+    run.matrix(MatrixConfig(vectors=16, tile=1, shift=14), [], tag=5)
+    run.segment(m.MODE_LOOP, [], [], loop=config.loop_cfg(), lanes=config.lane_delays(), tag=5)
+    run.segment(m.MODE_LOAD, [], [], load=LoadConfig(3, False, 1, 0, 4).encode(), tag=5)
     return run
 
 

@@ -634,6 +634,63 @@ module otoro_tb;
     u_source.restart(first, count);
   endtask
 
+  // Tag 5: a start accepted at edge w with rst_n falling in the middle of the cycle that ends at
+  // edge w + offset, for offsets from -4 to 4, held low 8 cycles.
+  task automatic start_near_reset(int s);
+    int mode = int'(seg(s, SEG_MODE));
+    logic [31:0] load_cfg = seg(s, SEG_LOAD);
+    string outcome = "";
+    configure(s);
+    if (mode == MODE_LOAD)
+      u_monitor.expect_load(int'(load_cfg[23:16]) + 1);
+    else
+      expect_mode(s);
+    set_ready(READY_ALWAYS);
+    offer(s, 0);
+    for (int offset = -4; offset <= 4; offset++) begin
+      string what = $sformatf("start of mode %0d with rst_n falling before edge w%0d", mode, offset);
+      longint accept_edge;
+      logic [31:0] value;
+      logic [31:0] ctrl;
+      if (offset >= 0)
+        what = $sformatf("start of mode %0d with rst_n falling before edge w+%0d", mode, offset);
+      write_reg(REG_CTRL, 32'(mode << 1));
+      clear_status(ST_REFUSED | ST_ABORTED | ST_TLAST_ERROR | ST_DONE);
+      measure_write_latency();
+      calm();
+      accept_edge = longint'(cycle) + write_latency + 8;
+      if (!is_axil_edge(accept_edge))
+        accept_edge++;
+      u_monitor.starting(longint'(cycle), 1 << 20);
+      fork
+        timed_write(REG_CTRL, 32'(1 | mode << 1), accept_edge, what);
+        begin
+          before_edge(accept_edge + offset);
+          rst_n = 1'b0;
+          edges(8);
+          #(period_ns / 4.0);
+          rst_n = 1'b1;
+        end
+      join
+      edges(40);
+      read_status(value);
+      read_reg(REG_CTRL, ctrl);
+      if (value[1] == value[2] || value[0])
+        fail($sformatf("%s (w = %0d): STATUS %h, expected exactly one of REFUSED and ABORTED, and not BUSY", what,
+                       accept_edge, value));
+      if (ctrl !== 32'(mode << 1))
+        fail($sformatf("%s (w = %0d): CTRL %h, expected %h", what, accept_edge, ctrl, mode << 1));
+      if (value[1])
+        outcome = {outcome, " R"};
+      else
+        outcome = {outcome, " A"};
+      calm();
+      u_monitor.stopped();
+    end
+    clear_status(ST_REFUSED | ST_ABORTED);
+    $display("start near rst_n, mode %0d, falls before edges w-4 to w+4 (R refused, A aborted):%s", mode, outcome);
+  endtask
+
   task automatic run_rst();
     logic [31:0] value;
     longint fall_idle;
@@ -648,6 +705,10 @@ module otoro_tb;
       end
       if (tag == 2)
         continue;
+      if (tag == 5) begin
+        start_near_reset(s);
+        continue;
+      end
       configure(s);
       expect_mode(s);
       set_ready(READY_ALWAYS);
