@@ -10,11 +10,11 @@ include flow/top.mk
 include flow/backend.mk
 include flow/handoff.mk
 
-.PHONY: help cases model-test function function-slice fourstate early-slice early-top \
+.PHONY: help cases model-test function function-slice fourstate reset-skew early-slice early-top \
 	floorplan-check ci ci-function ci-function-slice ci-flow ci-random
 
 help:
-	@echo "make ci            CI: model self-test, four-state simulation, function checks of both levels, ci-flow"
+	@echo "make ci            CI: model self-test, four-state and reset-skew simulations, function checks of both levels, ci-flow"
 	@echo "make ci-flow       slice flow to global placement, slice views from it, top synthesis, early and floorplan checks"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make slice-place   slice flow through detailed placement (flow/flow.mk)"
@@ -43,6 +43,10 @@ function-slice:
 fourstate:
 	bash checks/fourstate.sh
 
+# The abort report with rst_n reaching the abort event flops one edge late (tb/otoro_reset_skew_tb.sv).
+reset-skew:
+	bash checks/reset_skew.sh
+
 # EARLY CHECKS
 # The slice on its global placement, and the top on its netlist with the slice views that
 # TOP_SLICE_STAGE names (flow/top.mk).
@@ -66,7 +70,7 @@ CI_JOBS ?= 4
 CI_CORES ?= 3
 
 ci:
-	$(MAKE) -k -j 5 model-test fourstate ci-function ci-function-slice ci-flow ci-random
+	$(MAKE) -k -j 5 model-test fourstate reset-skew ci-function ci-function-slice ci-flow ci-random
 
 # Every bench run on the RTL from random initial flop and memory contents, and from all ones.
 ci-random:
@@ -202,7 +206,7 @@ signoff-top-narrow:
 	  echo $$? > $(SIGNOFF_OUT)/otoro_cgra-narrow.status
 
 own-checks:
-	$(MAKE) -k check-targets check-scan check-flat fourstate
+	$(MAKE) -k check-targets check-scan check-flat fourstate reset-skew
 
 own-layout-checks: release-top
 	$(MAKE) -k check-scan check-flat fourstate compare

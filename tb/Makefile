@@ -15,7 +15,7 @@ BENCH := $(addprefix $(ROOT)/tb/,otoro_tb_pkg.sv tb_axil_master.sv tb_axis_sourc
   tb_stream_monitor.sv otoro_tb.sv)
 BINARY := $(BUILD)/obj/otoro_tb
 
-.PHONY: build run run-random fourstate clean
+.PHONY: build run run-random fourstate reset-skew clean
 
 build: $(BINARY)
 
@@ -46,6 +46,9 @@ run-random: $(BINARY)
 
 fourstate:
 	$(ROOT)/checks/fourstate.sh --out $(BUILD)/fourstate
+
+reset-skew:
+	$(ROOT)/checks/reset_skew.sh --out $(BUILD)/reset_skew --threads $(THREADS)
 
 clean:
 	rm -rf $(BUILD)/obj

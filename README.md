@@ -78,7 +78,7 @@ Tools that the project needs, as installed on the build machine: the `signoff` c
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state simulation, bench, coverage and mutants at both levels, the bench from random initial states, the slice flow through global placement with its early check and floorplan check, and the top's synthesis with its early check |
+| `make ci` | the test command: model self-test, four-state simulation, reset-skew simulation, bench, coverage and mutants at both levels, the bench from random initial states, the slice flow through global placement with its early check and floorplan check, and the top's synthesis with its early check |
 | `make signoff` | rebuilds both levels and both revisions from a clean checkout to GDS, with the threshold-voltage ECO round on each routed database (the hold-buffer round only with `RELEASE_HOLD_ROUND=1`), runs `signoff` on each with `--record`, then the project's own checks (scan shift, flat timing, four-state, layout comparison, targets, DRC windows); it fails unless every sign-off run says SIGNOFF PASS, so it exits 2 while the tool's row stays open |
 | `make cases` | writes `tests/cases` again from the reference model |
 | `make -C tb run`, `make -C tb run-random` | the bench's runs under Verilator, from zeros or from random initial states |
