@@ -14,19 +14,19 @@ RTL_DIR="$ROOT/rtl"
 OUT="$ROOT/build/bench/reset_skew"
 THREADS=2
 
+fail() {
+  echo "RESET SKEW FAIL: $*"
+  exit 1
+}
+
 while [ $# -gt 0 ]; do
   case "$1" in
-    --rtl) RTL_DIR=$(cd "$2" && pwd); shift 2 ;;
+    --rtl) RTL_DIR=$(cd "$2" && pwd) || fail "no folder $2"; shift 2 ;;
     --out) OUT=$2; shift 2 ;;
     --threads) THREADS=$2; shift 2 ;;
     *) echo "usage: $0 [--rtl DIR] [--out DIR] [--threads N]"; exit 2 ;;
   esac
 done
-
-fail() {
-  echo "RESET SKEW FAIL: $*"
-  exit 1
-}
 
 command -v verilator > /dev/null || fail "verilator not found"
 mkdir -p "$OUT" || fail "cannot create $OUT"
