@@ -514,7 +514,15 @@ The project does not work round the tool's mirroring order. Moving ``optimize_mi
 RTL freeze
 ----------
 
-The RTL was frozen at commit b9ad013 ("Shorten the slice's hop and prefetch paths in the RTL"), and both levels were built to GDS and signed off on it through release 1.3. A later RTL change must cite a report, a review finding or a failing test. One has been made since: the per-lane copies of the output shift amount in ``otoro_control``, which cite the narrowed top's sign-off electrical report in record "Rebuild 1" (21 pins over 320 ps at FF, the worst on that net) and its worst setup path, which starts at ``u_control/run_out_shift[2]``. The copies are taken on the same edges as the single register was, so the block's behaviour at its ports is unchanged; the bench, coverage and mutants were run again on it. The changes made after the freeze are in the model, the cases and the bench, which gained runs from random initial memory contents, and in the constraints and flow.
+The RTL was frozen at commit b9ad013 ("Shorten the slice's hop and prefetch paths in the RTL"), and both levels were built to GDS and signed off on it through release 1.3. A later RTL change must cite a report, a review finding or a failing test. One has been made since: the per-lane copies of the output shift amount in ``otoro_control``, which cite the narrowed top's sign-off electrical report in record "Rebuild 1" (21 pins over 320 ps at FF, the worst on that net) and its worst setup path, which starts at ``u_control/run_out_shift[2]``. The copies are taken on the same edges as the single register was, so the block's behaviour at its ports is unchanged; the bench, coverage and mutants were run again on it.
+
+The second change (commit ff279aa) repairs three faults of the ``clk`` domain's control, each shown by a test that fails on the RTL before it:
+
+- A stop whose edge is followed by a beat, with nothing else in flight, ended the drain at once, because the drain timer takes a beat only an edge after the input register does. The output and the loop writes of that beat were lost. The drain now also waits while the input register holds a beat. Failing tests: the stop-window segments of bench run ``axil_rst`` (matrix and loop, stop by a write and by ``axil_rst_n``, loop step 0 included) and the load segment of run ``load`` with ``rst_n`` after the last beat.
+- A start accepted within a cycle of the fall of ``rst_n`` vanished with neither REFUSED nor ABORTED, because the register block sees the reset one edge after the ``clk`` domain does. The abort report now also counts a start that ENABLE holds and BUSY has not yet shown. Failing test: the start-near-fall sweep of bench run ``rst`` (STATUS 0x00 at the fall before the write's edge).
+- ``busy`` and the abort event flops took the asynchronous assertion through different gates, so ABORTED could be lost. The ``clk`` domain's resets now come from flops behind one assertion stage. Failing test: ``make reset-skew``, which makes the abort event flops see a reset that changes between edges one edge late (9 of 9 trials without ABORTED before the change, 9 of 9 with it after).
+
+The same commit moves the ``clk`` domain's reset edge two cycles later, which "Otoro-CGRA interface" gives as edge *R*. The changes made after the freeze are in the model, the cases and the bench, which gained runs from random initial memory contents, and in the constraints and flow.
 
 Changes from the first plan
 ---------------------------
