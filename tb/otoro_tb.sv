@@ -691,6 +691,85 @@ module otoro_tb;
     $display("start near rst_n, mode %0d, falls before edges w-4 to w+4 (R refused, A aborted):%s", mode, outcome);
   endtask
 
+  // Tag 5 in matrix mode: after a pulse of rst_n while idle, with edge 1 the first clk edge after the
+  // rise, a start accepted at edge 6 is refused and one accepted at edge 7 is taken. Writes land only
+  // on axil_clk edges, so the rise is placed once with edge 6 and once with edge 7 on an axil_clk edge,
+  // and the other start goes to edge 5 or edge 8.
+  task automatic start_after_rise(int s);
+    string outcome = "";
+    configure(s);
+    expect_mode(s);
+    set_ready(READY_ALWAYS);
+    offer(s, 0);
+    measure_write_latency();
+    for (int trial = 0; trial < 4; trial++) begin
+      bit taken = trial % 2 == 1;
+      int axil_edge = trial < 2 ? 6 : 7;
+      int position;
+      longint fall;
+      longint first;
+      longint target;
+      logic [31:0] value;
+      string what;
+
+      // PULSE
+      write_reg(REG_CTRL, 32'h0);
+      clear_status(ST_REFUSED | ST_ABORTED | ST_TLAST_ERROR | ST_DONE);
+      calm();
+      // pulse_rst(3) started here gives edge 1 at the current cycle count plus 4
+      if (!is_axil_edge(longint'(cycle) + 3 + axil_edge))
+        calm();
+      pulse_rst(3, fall);
+      first = longint'(cycle);
+
+      // START
+      if (taken)
+        position = axil_edge == 7 ? 7 : 8;
+      else
+        position = axil_edge == 6 ? 6 : 5;
+      target = first + position - 1;
+      what = $sformatf("matrix start accepted at edge %0d after rst_n rises (edge 1 = %0d)", position, first);
+      if (!is_axil_edge(first + axil_edge - 1))
+        fail($sformatf("%s: edge %0d is not an axil_clk edge", what, axil_edge));
+      // The monitor allows s_axis_tready until STATUS is read, so that a start taken at the wrong
+      // edge is reported by its STATUS.
+      calm();
+      u_monitor.starting(longint'(cycle), 1 << 20);
+      timed_write(REG_CTRL, 32'h1, target, what);
+      read_status(value);
+      calm();
+      if (taken)
+        u_monitor.start_edge(target, START_WINDOW);
+      else
+        u_monitor.stopped();
+
+      // OUTCOME
+      if (taken) begin
+        if (value[2:0] !== 3'b001)
+          fail($sformatf("%s: STATUS %h, expected BUSY and neither REFUSED nor ABORTED", what, value));
+        expect_reg(REG_CTRL, 32'h1, '1, " after a start taken after rst_n");
+        stop(MODE_MATRIX);
+        wait_not_busy(what);
+        read_status(value);
+        if (value[4:0] !== 5'b10000)
+          fail($sformatf("%s: STATUS %h after the stop, expected DONE alone", what, value));
+        clear_status(ST_DONE);
+        calm();
+        u_monitor.stopped();
+        outcome = {outcome, $sformatf(" %0d taken", position)};
+      end else begin
+        if (value[2:0] !== 3'b010)
+          fail($sformatf("%s: STATUS %h, expected REFUSED and neither BUSY nor ABORTED", what, value));
+        expect_reg(REG_CTRL, 32'h0, '1, " after a start refused after rst_n");
+        edges(START_WINDOW);
+        expect_reg(REG_STATUS, ST_REFUSED, ST_BUSY | ST_REFUSED | ST_ABORTED, " after a start refused after rst_n");
+        clear_status(ST_REFUSED);
+        outcome = {outcome, $sformatf(" %0d refused", position)};
+      end
+    end
+    $display("matrix start after a pulse of rst_n, edges counted from the rise:%s", outcome);
+  endtask
+
   task automatic run_rst();
     logic [31:0] value;
     longint fall_idle;
@@ -707,6 +786,8 @@ module otoro_tb;
         continue;
       if (tag == 5) begin
         start_near_reset(s);
+        if (int'(seg(s, SEG_MODE)) == MODE_MATRIX)
+          start_after_rise(s);
         continue;
       end
       configure(s);
