@@ -706,36 +706,48 @@ module otoro_tb;
       bit taken = trial % 2 == 1;
       int axil_edge = trial < 2 ? 6 : 7;
       int position;
+      int lead;
       longint fall;
       longint first;
       longint target;
       logic [31:0] value;
       string what;
 
-      // PULSE
       write_reg(REG_CTRL, 32'h0);
       clear_status(ST_REFUSED | ST_ABORTED | ST_TLAST_ERROR | ST_DONE);
-      calm();
-      // pulse_rst(3) started here gives edge 1 at the current cycle count plus 4
-      if (!is_axil_edge(longint'(cycle) + 3 + axil_edge))
-        calm();
-      pulse_rst(3, fall);
-      first = longint'(cycle);
-
-      // START
       if (taken)
         position = axil_edge == 7 ? 7 : 8;
       else
         position = axil_edge == 6 ? 6 : 5;
+
+      // EDGE PLAN
+      // The start write is issued during the pulse when its latency needs it, since AXI4-Lite keeps
+      // working while rst_n is low. The pulse is delayed only when the write would have to begin earlier.
+      calm();
+      lead = write_latency > position + 2 ? write_latency - position - 2 : 0;
+      if (!is_axil_edge(longint'(cycle) + lead + 3 + axil_edge))
+        lead++;
+      first = longint'(cycle) + lead + 4;
       target = first + position - 1;
       what = $sformatf("matrix start accepted at edge %0d after rst_n rises (edge 1 = %0d)", position, first);
       if (!is_axil_edge(first + axil_edge - 1))
         fail($sformatf("%s: edge %0d is not an axil_clk edge", what, axil_edge));
-      // The monitor allows s_axis_tready until STATUS is read, so that a start taken at the wrong
-      // edge is reported by its STATUS.
-      calm();
-      u_monitor.starting(longint'(cycle), 1 << 20);
-      timed_write(REG_CTRL, 32'h1, target, what);
+
+      // PULSE AND START
+      // The monitor allows s_axis_tready from edge 1 until STATUS is read, so that a start taken at
+      // the wrong edge is reported by its STATUS.
+      fork
+        begin
+          if (lead > 0)
+            before_edge(first - 4);
+          pulse_rst(3, fall);
+          calm();
+          if (fall != first - 3 || longint'(cycle) != first)
+            fail($sformatf("%s: bench timing, rst_n fell before edge %0d and edge 1 is %0d", what, fall, cycle));
+          u_monitor.starting(longint'(cycle), 1 << 20);
+        end
+        timed_write(REG_CTRL, 32'h1, target, what);
+      join
       read_status(value);
       calm();
       if (taken)
@@ -980,7 +992,13 @@ module otoro_tb;
     end
 
     // STOP AND BEAT
-    calm();
+    // A stop write at step 0 has few edges to spare after the start write, and start already
+    // returns at a falling edge, so no further one is waited for.
+    if (!at_step0)
+      calm();
+    if (!by_reset && stop_edge - write_latency <= longint'(cycle))
+      fail($sformatf("%s: a write with latency %0d issued after edge %0d cannot be accepted at edge %0d", what,
+                     write_latency, cycle, stop_edge));
     u_monitor.stopping(longint'(1) << 40);
     if (by_reset) begin
       before_edge(stop_edge);
