@@ -576,3 +576,13 @@ Every run that reached a stage worth recording, newest last. Timing is at SS wit
      - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
      - slice 53.087%
      - "Rebuild 3"
+   * - release run 13 (RTL of ff279aa, release 1.5)
+     - slice and tops
+     - GDS from an empty build folder on a new machine, ECO round; sign-off again after a bench repair: slice PASS, the same layout as rebuilds 2 and 3; both tops OPEN on the tool's M4.W.3 alone; every project check passes, the narrowed top's SLVT share included
+     - +6.7, +8.3 and +8.4 (sign-off, SS)
+     - 0.0
+     - +8.3, +9.5 and +7.9 ps at FF
+     - 0, without ``-allow_congestion``
+     - 0 (router); LVS clean; deck: M4.W.3 over the slices' SRAMs (tool)
+     - slice 53.087%
+     - "Release run 13"
