@@ -210,6 +210,8 @@ Every hop between neighbouring slices reads within 1.3 ps.
 
 ``make handoff HANDOFF_RUN="Release run 13" -j3`` (13:25 to 13:29, after the repeated sign-off runs, beside CI) wrote 38 files of 698.7 MB with their SHA-256 in the manifest, which names this run and commit f1a5cc8, dirty with six tracked files changed (this record's README, pictures, table of runs and ``runs/signoff.csv``, none of them read by the hand-off). Its clock table gives the mean register arrival of ``clk`` at SS as 516.5 ps in the base top (registers from 465.7 to 580.6 ps) and 494.8 ps in the narrowed top, and of ``axil_clk`` 565.0 and 540.0 ps. ``make compare`` ran inside ``make signoff`` (COMPARE PASS).
 
+CI: ``.ci/run`` passed in a clean clone of f1a5cc8 with an empty environment (13:20 to 13:31, beside the hand-off), the reset-skew check and the bench from random initial states included.
+
 Not run
 -------
 
