@@ -1,7 +1,7 @@
 Release run 13
 ==============
 
-This run builds the RTL of commit ff279aa, which repairs three faults of the ``clk`` domain's control (plan, "RTL freeze"), at both levels and in both revisions, and signs them off again. The machine was new to the project: AMD EPYC, 15 cores, with the tool binaries of rebuilds 2 and 3 (``openroad.bin`` ``612d115f42d6b5f4`` 26Q2, ``yosys`` ``bef4562caf082b5e``, sign-off 1.6d). ``build`` was a link to an empty folder, so every stage ran from the committed files.
+This run builds the RTL of commit ff279aa, which repairs three faults of the ``clk`` domain's control (plan, "RTL freeze"), at both levels and in both revisions, and signs them off again. The machine was a fresh one of its kind (AMD EPYC, 15 cores), with the tool binaries of rebuilds 2 and 3 (``openroad.bin`` ``612d115f42d6b5f4`` 26Q2, ``yosys`` ``bef4562caf082b5e``, sign-off 1.6d). ``build`` was a link to an empty folder, so every stage ran from the committed files.
 
 We ran ``make signoff`` as one command in the working checkout at ff279aa, from 08:58:08 to 12:16:02 (**3 h 18 min**), beside simulation jobs on at most four threads. A first ``make release-slice`` of 08:51 had been stopped in the slice's clock tree stage, and ``make signoff`` took its synthesis and placement again by content. While the run went on, the commits after ff279aa added the bench's tests and the documents. None of them changes a file that the flow reads (``git diff ff279aa HEAD -- rtl constraints flow designs signoff`` is empty), so the layouts are those of ff279aa's files.
 
