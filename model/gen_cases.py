@@ -599,6 +599,10 @@ def axil_rst():
 def axil():
     run = Run("axil", 9)
     run.weights(0, 0, 32)
+    # MX_SHAPE, MX_WEIGHT and OUT_SHIFT are written with the values of the next segment while this
+    # one runs, and the next segment starts without writing them again
+    run.matrix(MatrixConfig(vectors=5, passes=3, tile=2, weight_addr=2, shift=15), run.words(60), tag=3)
+    run.matrix(MatrixConfig(vectors=3, passes=2, tile=3, weight_addr=17, shift=12), run.words(30), tag=4)
     # every beat but the job's last has a wrong tlast, so each one sets TLAST_ERROR
     run.matrix(MatrixConfig(vectors=256, tile=256, shift=15), run.words(200), tlast=lambda index: True, tag=1)
     # refused starts while this run goes on and while it drains

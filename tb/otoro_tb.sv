@@ -1179,6 +1179,40 @@ module otoro_tb;
     for (s = 0; s < segment_count() && seg(s, SEG_MODE) == MODE_LOAD; s++)
       run_load(s);
 
+    // CONFIGURATION WRITES WHILE RUNNING
+    // The source holds back in the middle of the second job while MX_SHAPE, MX_WEIGHT and OUT_SHIFT
+    // take the values of the next segment. The outputs are still those of the values at the start.
+    configure(s);
+    expect_mode(s);
+    set_ready(READY_ALWAYS);
+    u_monitor.clear_stats();
+    offer(s, 20);
+    start(MODE_MATRIX);
+    wait_accepted(20, "configuration writes while running");
+    write_reg(REG_MX_SHAPE, seg(s + 1, SEG_SHAPE));
+    write_reg(REG_MX_WEIGHT, seg(s + 1, SEG_WEIGHT));
+    write_reg(REG_OUT_SHIFT, seg(s + 1, SEG_SHIFT));
+    expect_reg(REG_MX_SHAPE, seg(s + 1, SEG_SHAPE), '1, " written while running");
+    expect_reg(REG_MX_WEIGHT, seg(s + 1, SEG_WEIGHT), '1, " written while running");
+    expect_reg(REG_OUT_SHIFT, seg(s + 1, SEG_SHIFT), '1, " written while running");
+    edges(8);
+    calm();
+    u_source.set_limit(int'(seg(s, SEG_FIRST) + seg(s, SEG_COUNT)));
+    wait_accepted(int'(seg(s, SEG_COUNT)), "configuration writes while running");
+    stop(MODE_MATRIX);
+    finish_stopped(s, "configuration writes while running");
+    s++;
+
+    // The next start takes the values written during the previous run.
+    expect_mode(s);
+    u_monitor.clear_stats();
+    offer(s, int'(seg(s, SEG_COUNT)));
+    start(MODE_MATRIX);
+    wait_accepted(int'(seg(s, SEG_COUNT)), "start after configuration writes");
+    stop(MODE_MATRIX);
+    finish_stopped(s, "start after configuration writes");
+    s++;
+
     // SET WINS OVER W1C: TLAST_ERROR from single beats, swept against a read and a W1C
     configure(s);
     expect_mode(s);
