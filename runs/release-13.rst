@@ -212,7 +212,7 @@ Every hop between neighbouring slices reads within 1.3 ps.
 
 CI: ``.ci/run`` passed in a clean clone of f1a5cc8 with an empty environment (13:20 to 13:31, beside the hand-off), the reset-skew check and the bench from random initial states included.
 
-After this run, commit 4c22b2e added writes of ``MX_SHAPE``, ``MX_WEIGHT`` and ``OUT_SHIFT`` during a matrix run to bench run ``axil``. They fail on a copy of the RTL whose configuration copy is taken in every cycle (the top's surviving mutant above): "output of entry 281 shown before its due edge 2788". A first placement of that test, after the run's refused-commands segment, showed a wrong first output of a job with P > 1 that followed a matrix run stopped mid-job while draining with ``m_axis_tready`` low, with pass 0 replaced by a partial sum left from the stopped run. The committed segments stand before that state. The cause has not been traced, and no committed test makes the sequence.
+After this run, commit 4c22b2e added writes of ``MX_SHAPE``, ``MX_WEIGHT`` and ``OUT_SHIFT`` during a matrix run to bench run ``axil``. They fail on a copy of the RTL whose configuration copy is taken in every cycle (the top's surviving mutant above): "output of entry 281 shown before its due edge 2788". A first placement of that test, after the run's refused-commands segment, showed a wrong first output of a job with P > 1 that followed a matrix run stopped mid-job while draining with ``m_axis_tready`` low, with pass 0 replaced by a partial sum left from the stopped run. The committed segments stand before that state. CI passed on 4c22b2e (14:10 to 14:19), and its mutation run at the top left only the accumulator's write clock surviving. The cause has not been traced, and no committed test makes the sequence.
 
 Not run
 -------

@@ -70,7 +70,7 @@ Open (each sign-off item in `signoff/pending` with its figure, or in the records
 - the top's hand-off views time `clk` and `axil_clk` from an ideal edge with no slew at the pins; since commit a274c9a the hand-off gives each clock's mean register arrival at 20 to 80 ps of slew for integration to add (`doc/integration.rst`, "Clocks"), and the views themselves stay single-slew
 - the integration notes (`doc/integration.rst`) still give release run 12's figures (IR, power, clock arrivals); release run 13's hand-off clock table is in its record (base `clk` mean arrival 516.5 ps at SS)
 - the hold-buffer round (`flow/scripts/eco_hold.tcl`, `make top-eco-hold`) stays in the tree, outside `make signoff` and CI; it last ran on release run 7's narrowed top (commit 52ce782, tag `v1.0`), where it did not converge in detailed routing
-- mutants that survive the testbench in release run 13: 2 of 30 at the top, the same in both revisions (the condition that copies `MX_SHAPE` only while idle stuck at 1, and the accumulator's write clock inverted in slice 0), and 1 of 30 and 1 of 20 at the slice (one unused context bit, the weight fetch request in loop mode); the bars pass. The `clk` reset synchronizer's first stage stuck at 0, a survivor of release 1.4, is now caught by the test of the first start after `rst_n`. After release 1.5, commit 4c22b2e adds configuration writes during a matrix run to bench run `axil`, which fail on a copy of the RTL with that `MX_SHAPE` condition stuck at 1; sign-off's mutation run has not been repeated on it
+- mutants that survive the testbench in release run 13: 2 of 30 at the top, the same in both revisions (the condition that copies `MX_SHAPE` only while idle stuck at 1, and the accumulator's write clock inverted in slice 0), and 1 of 30 and 1 of 20 at the slice (one unused context bit, the weight fetch request in loop mode); the bars pass. The `clk` reset synchronizer's first stage stuck at 0, a survivor of release 1.4, is now caught by the test of the first start after `rst_n`. After release 1.5, commit 4c22b2e adds configuration writes during a matrix run to bench run `axil`, which fail on a copy of the RTL with that `MX_SHAPE` condition stuck at 1. CI's mutation run on 4c22b2e (`make ci`, sign-off's mutants check alone) leaves one survivor at the top, the accumulator's write clock; the full sign-off runs were not repeated on it
 - a probe of that test found a possible fault in matrix mode, not yet traced: a job with P > 1 started after a matrix run that was stopped mid-job while draining with `m_axis_tready` low gave a wrong first output, whose pass 0 was replaced by a partial sum left from the stopped run. No committed test makes that sequence (the new segments stand before it in run `axil`), and it is not known whether the RTL before ff279aa does the same
 
 ## Using the repository
