@@ -185,7 +185,7 @@ STATUS bits 1 to 4 are sticky. Each is set by the event below and cleared by wri
    * - bit
      - set when
    * - BUSY
-     - the ``clk`` domain has an operation running or draining. BUSY reads 1 from the ``axil_clk`` edge after the one that accepts a start, until the run has drained (the last output of a matrix or loop run has left on ``m_axis``, or the last word of a load has been written). It can read 0 for one ``axil_clk`` cycle before DONE reads 1. BUSY is 0 while the ``clk`` domain is in reset.
+     - the ``clk`` domain has an operation running or draining. BUSY reads 1 from the ``axil_clk`` edge after the one that accepts a start, until the run has drained: in matrix mode, every accepted beat has passed through the array (19 cycles after its handshake) and the last output has left on ``m_axis``; in loop mode, the last valid iteration has reached age 63 and the last output has left on ``m_axis``; in a load, the last word has been written. It can read 0 for one ``axil_clk`` cycle before DONE reads 1. BUSY is 0 while the ``clk`` domain is in reset.
    * - REFUSED
      - a write to ``CTRL`` was refused (see `Commands`_)
    * - ABORTED
@@ -277,7 +277,7 @@ Start, stop and bubbles
 
 After a start, ``s_axis_tready`` rises within 16 cycles, once the first weight words have been fetched. A testbench must not depend on the exact cycle.
 
-After ENABLE is written 0, ``s_axis_tready`` falls and stays 0. Every beat already accepted completes, and every accepted beat of a last pass gives its output. A job cut short gives no ``m_axis_tlast``. DONE is set within 6 cycles of the last output handshake, or of the stop when no output is due.
+After ENABLE is written 0, ``s_axis_tready`` falls and stays 0. Every beat already accepted completes, and every accepted beat of a last pass gives its output. A job cut short gives no ``m_axis_tlast``. DONE is set within 6 cycles of the latest of three edges: the stop, the last output handshake, and the edge 19 cycles after the handshake of the last accepted beat. So a run whose last accepted beats belong to a pass other than the last sets DONE only after those beats have passed through the array, although they give no output.
 
 Loop mode
 ---------
